@@ -1,0 +1,428 @@
+.. ==========================================================================
+.. interface.rst : ports, registers and transfers of leu_tile
+.. ==========================================================================
+
+=========================================
+Dawn-LEU tile: ports, registers, timing
+=========================================
+
+1 Overview
+==========
+
+The tile ``leu_tile`` evaluates one share of a compiled user netlist. Each
+cycle it issues one step of a stored program, reads five 64-bit words of net
+values, routes any of the 320 bits read to 128 operand slots, evaluates one
+sum of products in each of ``LANES`` lanes (16), and writes the results back
+into the net memory by bit. Results of every four steps leave through the link
+PHY, and words received from the partner tile on the next chip are written
+into an import bank.
+
+All behaviour below is at the tile's ports and at the pins of the PHY macro
+``u_phy``, which the testbench drives as the partner tile. Cycle numbers refer
+to rising edges of ``clk`` unless ``hclk`` is named.
+
+2 Ports
+=======
+
+The ports are listed by interface in the following table. ``LANES`` is 16.
+
+=================  =====  ======  ======  ===========================================
+Port               Dir    Width   Clock   Function
+=================  =====  ======  ======  ===========================================
+``clk``            in     1               Main clock, 680 ps
+``rst_n``          in     1       async   Main reset, active low
+``hclk``           in     1               Host clock, 10 ns, asynchronous to ``clk``
+``hrst_n``         in     1       async   Host reset, active low
+``ld_valid``       in     1       clk     Program load beat valid
+``ld_data``        in     64      clk     Program load beat
+``ld_ready``       out    1       clk     Program load beat accepted when high
+``sync_start``     in     1       clk     Chip step sync, one-cycle pulse
+``trace_valid``    out    1       clk     Trace word valid
+``trace_result``   out    LANES   clk     Lane results of one traced step
+``reg_req``        in     1       hclk    Register request (four-phase)
+``reg_write``      in     1       hclk    1 for a write, 0 for a read
+``reg_addr``       in     4       hclk    Register word address
+``reg_wdata``      in     32      hclk    Write data
+``reg_ack``        out    1       hclk    Register acknowledge
+``reg_rdata``      out    32      hclk    Read data, valid while ``reg_ack`` is high
+``scan_en``        in     1               Scan shift enable, 0 in function
+``scan_mode``      in     1               Scan mode, 0 in function
+``scan_in``        in     17              Scan chain inputs, chain 16 on ``hclk``
+``scan_out``       out    17              Scan chain outputs
+=================  =====  ======  ======  ===========================================
+
+The PHY macro ``link_phy`` (instance ``u_phy``) has the pins below. Its
+timing arcs count from its ``clk`` pin, which the tile drives from ``clk``.
+
+================  =====  ======  =============================================
+Pin               Dir    Width   Function
+================  =====  ======  =============================================
+``clk``           in     1       PHY clock, 60 ps internal insertion delay
+``tx_valid``      in     1       Transmit word valid
+``tx_data``       in     64      Transmit word
+``rx_valid``      out    1       Received word valid
+``rx_data``       out    64      Received word
+``VDD``, ``VSS``  inout          Supply on M8 along the top edge
+================  =====  ======  =============================================
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are 0 and ``scan_in`` is
+ignored. In ``scan_mode`` the reset synchronizers are bypassed, so ``rst_n``
+and ``hrst_n`` act directly.
+
+3 Data formats
+==============
+
+3.1 Net numbering
+-----------------
+
+Local net ``n`` (0 to 32767) is bit ``n mod 64`` of word ``(n / 64) mod 128``
+of bank ``n / 8192``, for banks 0 to 3. Bank 4 is the import bank of 128
+words. An operand select ``v`` names bit ``v mod 64`` of the word read from
+bank ``v / 64`` in the same step. A select from 320 to 511 reads 0.
+
+3.2 Step word
+-------------
+
+Each sequencer SRAM word holds one step, laid out as below.
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+6:0        Read address of bank 0
+13:7       Read address of bank 1
+20:14      Read address of bank 2
+27:21      Read address of bank 3
+34:28      Read address of import bank 4 (see section 6.3)
+41:35      Write address of bank 0
+48:42      Write address of bank 1
+55:49      Write address of bank 2
+62:56      Write address of bank 3
+63         Trace flag
+=========  ======================================================
+
+3.3 Lane select word
+--------------------
+
+Each lane has a 256 x 128 select SRAM, one word a step, laid out as below.
+Bits 127 to 89 are ignored.
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+9k+8:9k    Operand select ``k``, for ``k`` = 0 to 7 (bits 71:0)
+79:72      Term enables, bit ``72+j`` for term ``j``
+81:80      Destination bank (0 to 3)
+87:82      Destination bit (0 to 63)
+88         Write enable
+=========  ======================================================
+
+3.4 Lane term word
+------------------
+
+Each lane has a 256 x 128 term SRAM, one word a step. Term ``j`` (0 to 7)
+uses bits ``16j+15:16j``. Bit ``16j+i`` enables literal ``i`` of term ``j``,
+and bit ``16j+8+i`` is its polarity (1 takes the complement of operand
+``i``).
+
+The lane result of a step is computed as follows::
+
+    literal(j, i) = not enable(j, i) or (operand(i) xor polarity(j, i))
+    term(j)       = term_enable(j) and AND over i of literal(j, i)
+    result        = OR over j of term(j)
+
+A lane with no enabled term gives 0. An enabled term with no enabled literal
+gives 1.
+
+3.5 Write-back
+--------------
+
+A lane whose select word has the write enable set writes its result into bit
+``destination bit`` of the word at the step's write address of bank
+``destination bank``. Other bits of that word are kept. When two lanes name
+the same bank bit in one step, the higher-numbered lane is written. The import
+bank is never written by a lane.
+
+4 Step pipeline and result visibility
+=====================================
+
+Step ``s`` of a design cycle is *issued* at the edge ``I(s)`` at which the
+step counter takes the value ``s``. Its events follow at fixed edges.
+
+=============  ============================================================
+Edge           Event
+=============  ============================================================
+I(s)           Step counter holds ``s``
+I(s) + 3       Five banks read at the step's read addresses
+I(s) + 7       Trace register loaded (``trace_valid`` high in the next cycle)
+I(s) + 8       Results written into the local banks
+=============  ============================================================
+
+A bank read at the same edge as a write to the same word returns the old
+word. A result written by step ``s`` is therefore read by steps ``s+6``
+onward in the same run, and by steps ``s+5`` and earlier it is not. The
+compiler may rely on visibility at ``s+8`` and later. Results of steps that
+cross a design-cycle boundary follow the same rule, since design cycles run
+back to back.
+
+While running, ``I(s+1) = I(s) + 1`` and step ``N-1`` is followed by step 0
+of the next design cycle with no gap.
+
+5 Program load
+==============
+
+5.1 Transfers
+-------------
+
+A beat is transferred at a rising edge of ``clk`` at which ``ld_valid`` and
+``ld_ready`` are both high. ``ld_data`` and ``ld_valid`` must be stable while
+``ld_valid`` waits for ``ld_ready``. ``ld_ready`` is high only while the
+sequencer is stopped and the main domain is out of reset, and is low in the
+cycle in which a start is taken (section 7.2). The load unit never holds
+``ld_ready`` low while stopped for any other reason.
+
+5.2 Packets
+-----------
+
+A packet is a header beat followed by its data beats, with no gap required.
+
+=========  ======================================================
+Header     Field
+=========  ======================================================
+3:0        Target: 0 sequencer, 1 term SRAM, 2 select SRAM,
+           3 local bank, 4 to 15 reserved
+11:8       Lane (targets 1 and 2) or bank 0 to 3 (target 3)
+23:16      Start word address
+39:32      Word count minus one (1 to 256 words)
+other      Ignored
+=========  ======================================================
+
+The words of a packet are written at consecutive addresses from the start
+address, wrapping at the memory's depth (256 for SRAMs, 128 for banks, whose
+address uses bits 22:16). A sequencer or bank word takes one beat. A lane SRAM
+word takes two beats, low half (bits 63:0) first. A bank word is written
+whole, with every bit enabled.
+
+A reserved target, or a bank number above 3, accepts and discards the packet's
+data beats (one beat a word) and sets the sticky load error bit. Words are
+written in beat order, and all writes of a packet are made within 3 cycles of
+its last beat.
+
+6 Link
+======
+
+6.1 Transmit
+------------
+
+The results of steps ``4m`` to ``4m+3`` of a design cycle form transmit word
+``m``, with step ``4m+k`` in bits ``16k+15:16k`` (lane ``l`` in bit
+``16k+l``). A design cycle of ``N`` steps sends ``W = ceil(N/4)`` words. When
+``N`` is not a multiple of 4 the last word holds fewer steps and its unused
+bits are 0.
+
+Word ``m`` is driven on ``tx_data`` with ``tx_valid`` high for exactly one
+cycle, the cycle after edge ``I(last) + 8``, where ``last`` is the highest
+step of the word. ``tx_valid`` is low in every other cycle, and ``tx_data``
+is 0 whenever ``tx_valid`` is low.
+
+6.2 Receive
+-----------
+
+A word is received in each cycle in which the PHY drives ``rx_valid`` high
+after an edge ``X``. It is written into the import bank at edge ``X + 3`` and
+is read by bank reads at edge ``X + 4`` onward, which is within the 4 cycles
+that the architecture fixes. A bank read at edge ``X + 3`` of the same word
+returns the old word.
+
+The write address is ``{parity, index}``. The 6-bit receive index counts the
+words received, and after ``W`` words it returns to 0 and the receive parity
+toggles. The index is cleared when ``sync_start`` begins a run (section 7.2),
+so each run's words start at index 0. The receive parity is kept across stop
+and start, and is cleared only by ``rst_n`` and by the link clear command.
+
+Words are received in every state except reset. Words that arrive while the
+main domain is in reset are dropped.
+
+6.3 Import reads and the design-cycle parity
+--------------------------------------------
+
+Design cycles are counted from ``rst_n`` or the link clear command, across
+stops and starts, and the design-cycle parity ``p`` is that count mod 2. A run
+begins with the design cycle that follows the last one completed. A step reads
+import word ``{a6 xor p, a5..a0}``, where ``a`` is its bank 4 read address and
+``p`` the parity of its own design cycle. With ``a6 = 1`` a program reads the
+half that holds the previous design cycle's words, and with ``a6 = 0`` the
+half that is being filled with the current design cycle's words.
+
+6.4 Link timing limits
+----------------------
+
+The partner tile runs the same step count ``N``. The link delay ``D``, from
+the edge at which the partner's PHY samples a word to the edge after which the
+local PHY drives it, lies from 1 to 8 cycles. The start skew between the two
+tiles' step 0 is at most 2 cycles either way. From these limits, a word ``m``
+whose highest step is ``last`` is safe to read from step
+``last + 20 - N`` of the next design cycle (from ``last + 20`` within its own
+design cycle). For ``N = 256`` every word of the previous design cycle may be
+read from step 19 on.
+
+While running with ``N >= 24``, a received word whose write arrives after its
+first safe read sets the sticky import window error bit. The tile computes the
+word's age from the step counter ``t`` held in the cycle before the write
+edge, adding ``N`` when the word's parity differs from ``p``. The error is set
+when ``age - last >= 22``. This also catches a word of the design cycle after
+next, which overwrites a half still being read. No check is made while
+stopped, armed or draining, or when ``N < 24``, where a word can arrive a
+whole design cycle late and its parity no longer tells its age.
+
+7 Sequencer
+===========
+
+7.1 States
+----------
+
+The sequencer has the states below, read in the status register.
+
+======  ==========  ========================================================
+Code    State       Meaning
+======  ==========  ========================================================
+0       stopped     No steps issued, program load allowed
+1       armed       Waiting for ``sync_start`` to begin at step 0
+2       running     One step issued every cycle
+3       draining    No steps issued, pipeline and transmit still busy
+======  ==========  ========================================================
+
+7.2 Start, sync and stop
+------------------------
+
+A start command is taken while stopped, once the load unit is between
+packets with no write pending. Until then it is held pending, and the start
+pending bit reads 1. The state reads armed from the edge at which the start
+is taken, and ``ld_ready`` is low in the cycle before that edge. A start in
+any other state is ignored.
+
+``sync_start`` is sampled at every edge. When it is high at edge ``E`` and
+the state is armed after edge ``E``, step 0 is issued at edge ``E + 1``,
+the state becomes running and the receive index is cleared. A sync while
+stopped or draining is ignored.
+
+While running, a sync sampled at edge ``E`` is aligned when step ``N-1`` is
+issued at edge ``E``, that is when it marks the boundary between two design
+cycles. A sync that is not aligned sets the sticky sync error bit and
+changes nothing else. The chip sequencer may pulse ``sync_start`` at every
+boundary or only when it means the tiles to stop.
+
+A stop command while armed returns the sequencer to stopped at once. A stop
+command while running is held pending (stop pending reads 1) and is taken at
+the next aligned sync. Step 0 of a new design cycle is then not issued, the
+state becomes draining at edge ``E + 1``, and stopped at edge ``E + 10``,
+after the last bank write and the last transmit word. Tiles that hold a stop
+request therefore stop at the same boundary. A stop while stopped or draining
+is ignored. While no aligned sync arrives, a pending stop waits.
+
+The link clear command, taken only while stopped, clears the design-cycle
+parity, the receive parity and the receive index. Linked tiles must both be
+stopped before either is armed, and after a reset of one tile alone the host
+stops both and clears both links before the next start.
+
+8 Trace
+=======
+
+Each step whose trace flag is set drives its lane results on
+``trace_result`` (lane ``l`` on bit ``l``) with ``trace_valid`` high for one
+cycle, the cycle after edge ``I(s) + 7``. ``trace_result`` is 0 while
+``trace_valid`` is low.
+
+9 Register port
+===============
+
+9.1 Handshake
+-------------
+
+The host uses a four-phase handshake on ``hclk``. It raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` valid, and holds them until
+``reg_ack`` rises. The tile captures the request fields in ``hclk`` registers
+at the first edge at which it samples ``reg_req`` high while idle, and the
+main domain uses only those copies. The tile raises ``reg_ack`` once the
+access has been made in the main domain. For a read, ``reg_rdata`` holds the
+register value while ``reg_ack`` is high, and is 0 for a write. The host then
+lowers ``reg_req``, and the tile lowers ``reg_ack`` at the second ``hclk`` edge
+after it samples ``reg_req`` low. A new request is sampled only after
+``reg_ack`` has been low for one ``hclk`` cycle. An access takes at most 8
+``hclk`` cycles from ``reg_req`` to ``reg_ack`` while both clocks run at
+speed.
+
+9.2 Registers
+-------------
+
+The registers are listed below. Unlisted addresses read 0 and ignore writes.
+
+=======  ==========  ======  =====================================================
+Addr     Name        Access  Fields
+=======  ==========  ======  =====================================================
+0        CONTROL     W       bit 0 start, bit 1 stop, bit 2 link clear;
+                             reads 0
+1        STEPS       RW      bits 7:0 last step ``N-1``; reset value 255;
+                             a write while not stopped is ignored
+2        STATUS      R/W1C   bits 1:0 state, bit 2 start pending, bit 3 stop
+                             pending, bit 8 sync error, bit 9 import window
+                             error, bit 10 load error; writing 1 to bits 10:8
+                             clears them
+3        POSITION    R       bits 7:0 step counter, bit 8 design-cycle parity,
+                             bits 21:16 receive index, bit 24 receive parity
+4        CYCLES      R       design cycles completed since the last start
+5        IDENT       R       bits 7:0 ``LANES``, bits 15:8 version 1
+=======  ==========  ======  =====================================================
+
+The command bits of CONTROL act in the order start, stop, link clear when
+written together. Host accesses and load or run traffic never meet on a
+resource, since register writes change only the sequencer's own registers.
+
+10 Ordering rules
+=================
+
+Where requests meet on one address or resource the outcome is as follows.
+
+======================================  =======================================
+Case                                    Outcome
+======================================  =======================================
+Two lanes name one bank bit             The higher-numbered lane is written
+Bank read and write of one word,        The read returns the old word
+same edge
+Receive write and step read of one      The read returns the old word
+import word, same edge
+Load beat against a run                 Cannot occur: ``ld_ready`` is low
+                                        unless stopped
+Start written during a packet           Held pending until the packet ends
+Stop followed at once by a load         Load waits for stopped, after the
+                                        last write-back
+Sync in each state                      Section 7.2
+Select value 320 to 511                 Operand reads 0
+Two command bits in one write           Start, then stop, then link clear
+======================================  =======================================
+
+11 Resets
+=========
+
+Each reset is sampled by its own synchronizer, so the logic behind it enters
+and leaves reset at an edge of its clock. Control registers are reset, and
+SRAM contents are kept. No port accepts a transfer while the logic behind it
+is in reset: ``ld_ready``, ``trace_valid``, ``tx_valid`` and ``reg_ack`` are
+low, and no SRAM is written, from the edge at which the synchronized reset
+takes effect.
+
+==========  ================  ======================================================
+Reset       Minimum length    Effect of this reset alone
+==========  ================  ======================================================
+``rst_n``   4 ``clk`` cycles  Sequencer stopped, pending commands, pipeline, trace,
+                              transmit and receive cleared; STEPS to 255; parities,
+                              index and sticky bits cleared; received words dropped.
+                              An acknowledged register access is not repeated, and
+                              one that waits is made after the reset ends.
+``hrst_n``  4 ``hclk``        Host side cleared and ``reg_ack`` low. An access in
+            cycles            progress is made in full in the main domain or not at
+                              all, and is not acknowledged.
+==========  ================  ======================================================
+
+Both clocks must run during a reset. Either reset may be applied alone or
+with the other, at any time, and transfers may begin in the first cycle after
+it ends.
