@@ -344,9 +344,10 @@ The host uses a four-phase handshake on ``hclk``. It raises ``reg_req`` with
 at the first edge at which it samples ``reg_req`` high while idle, and the
 main domain uses only those copies. The tile raises ``reg_ack`` once the
 access has been made in the main domain. For a read, ``reg_rdata`` holds the
-register value while ``reg_ack`` is high, and is 0 for a write. The host then
-lowers ``reg_req``, and the tile lowers ``reg_ack`` at the second ``hclk`` edge
-after it samples ``reg_req`` low. A new request is sampled only after
+register value while ``reg_ack`` is high. It is 0 for a write and while
+``reg_ack`` is low. The host then
+lowers ``reg_req``. ``reg_ack`` is still high at the first ``hclk`` edge that
+samples ``reg_req`` low, and falls at the next edge. A new request is sampled only after
 ``reg_ack`` has been low for one ``hclk`` cycle. An access takes at most 8
 ``hclk`` cycles from ``reg_req`` to ``reg_ack`` while both clocks run at
 speed.
@@ -426,3 +427,10 @@ Reset       Minimum length    Effect of this reset alone
 Both clocks must run during a reset. Either reset may be applied alone or
 with the other, at any time, and transfers may begin in the first cycle after
 it ends.
+
+At power-up both resets are asserted, and ``rst_n`` must stay asserted until
+``hrst_n`` has been asserted for at least 4 ``hclk`` cycles. The main domain
+can't tell a request left in the host side's registers at power-up from one
+that has waited through a main reset, so the host side must be cleared first.
+A host that keeps ``reg_req`` high through ``hrst_n`` makes a new access once
+the reset ends.

@@ -1,0 +1,484 @@
+.. ==========================================================================
+.. plan.rst : floorplan, clocking and budgets of leu_tile
+.. ==========================================================================
+
+=====================================
+Dawn-LEU tile: implementation plan
+=====================================
+
+1 Design
+========
+
+``leu_tile`` is one logic evaluation tile of a gate-level simulation
+accelerator. A compiled user netlist is held as sum-of-products programs in
+SRAM. Each cycle the tile issues one step, reads five 64-bit words of net
+values, routes any of the 320 bits read to 128 operand slots, evaluates one
+sum of products in each of 16 lanes, and writes the 16 results back by bit.
+The results of every four steps leave through the link PHY (``link_phy``,
+instance ``u_phy``) to the partner tile on the next chip, and the words
+received from that tile are written into an import bank.
+
+The tile is one flat level on ASAP7. It is timed at the SS corner (0.63 V,
+100 C) with a 680 ps clock (1.47 GHz), and hold is also checked at FF. It
+holds about 80,000 cells, 38 SRAMs and the PHY. What is seen at the ports and
+registers is specified in "Dawn-LEU tile: ports, registers, timing", which
+this plan does not repeat. The limits are those of the specification in
+``signoff/leu_tile.limits.toml``.
+
+The SRAMs have typical-only Liberty views (218 ps clock to output, 50 ps
+setup and hold). They are derated by 10% in timing, so 240 ps is used below.
+Every figure that rests on these views is marked (est.) and stays an
+estimate.
+
+2 Units and size
+================
+
+2.1 Units
+---------
+
+Each unit is one module, joined by the top ``leu_tile``. SRAMs, clock gates
+and synchronizers are reached only through the wrappers ``leu_sram_256x128``,
+``leu_sram_256x64``, ``leu_regfile_128x64``, ``leu_clock_gate``, ``leu_sync``
+and ``leu_reset_sync``. The units and their estimated cell counts at
+``LANES`` = 16 are listed below.
+
+=====================  ==================================================  ========
+Unit                   Function                                            Cells
+=====================  ==================================================  ========
+``leu_crossbar``       Bank bus, relay registers, 128 slot multiplexers      58,000
+``leu_lane`` (all 16)  Lane SRAMs, literal masking, AND-OR, result            4,000
+``leu_net_memory``     Four local banks, import bank, write-back merge        5,000
+``leu_sequencer``      Step counter, sequencer SRAM, run control              1,500
+``leu_program_load``   Load stream decoder, SRAM write sequencing             2,000
+``leu_link_adapter``   Transmit packing, receive capture, window check        1,000
+``leu_register_port``  Host handshake and clock crossing                      1,500
+``leu_trace``          Trace output registers                                   100
+Total                                                                        73,100
+=====================  ==================================================  ========
+
+The unit estimates add up to 73,100 cells, which is 6,900 short of the tile
+estimate of about 80,000. The first synthesis replaces both figures.
+
+2.2 Lane count
+--------------
+
+``LANES`` is the sizing parameter. A 64-bit transmit word carries the results
+of four steps, so ``LANES`` is at most 64 / 4 = 16, and the accepted range is
+10 to 16. ``LANES`` is set after the first synthesis to the value in that
+range that brings the cell count nearest 80,000. It goes below 10 only if
+synthesis gives more than about 110,000 cells, which is the most that
+sign-off fits in one level on the build machine. The cell ceiling of 160,000
+in the limits covers the spread of synthesis settings and is not a sizing
+target.
+
+The crossbar holds 8 slots a lane, so the crossbar and lanes scale with
+``LANES`` (62,000 / 16 = 3,875 cells a lane) and the other units do not
+(11,100 cells). The estimate is about 11,100 + 3,875 x ``LANES``, which is
+73,100 at 16 and 49,850 at 10, so ``LANES`` stays at 16. The floorplan of
+section 4 is derived again for any other value.
+
+The word widths were checked against the SRAMs. The step word uses 5 x 7 +
+4 x 7 + 1 = 64 bits of 64. The select word uses 8 x 9 + 8 + 2 + 6 + 1 = 89
+bits of 128. The term word uses 8 x 16 = 128 bits of 128.
+
+3 Step pipeline
+===============
+
+3.1 Edges
+---------
+
+Step ``s`` is counted from the edge ``I(s)`` at which the step counter takes
+the value ``s``. The registers of one step are loaded at the edges below.
+
+======  ===========  ========================================================
+Edge    Stage        Action
+======  ===========  ========================================================
+I+0     issue        Step counter holds ``s`` and addresses the sequencer SRAM
+I+1     sequence     Sequencer SRAM reads the step word
+I+2     step         Step word registered, five bank read addresses driven
+I+3     bank read    Five banks read 320 bits, select SRAMs read word ``s``
+I+4     relay        Bank bits registered for each group of four lanes,
+                     select words registered at each lane
+I+5     operand      Slot multiplexers registered, term SRAMs read word ``s``
+I+6     evaluate     Literal masking, ANDs and OR registered as the result
+I+7     write reg    Results and write addresses registered beside the
+                     banks, trace register loaded
+I+8     write        Results merged by bit into the local banks, transmit
+                     register loaded for the last step of a word
+======  ===========  ========================================================
+
+3.2 Result loop
+---------------
+
+The results of step ``s`` are written at edge ``I(s) + 8``. Step ``s + d``
+reads the banks at edge ``I(s) + d + 3``, and a read at the same edge as the
+write returns the old word. The result is therefore seen when
+``d + 3 > 8``, that is from step ``s + 6`` on. The architecture promises the
+compiler visibility at ``s + 8``, where the read is at edge ``I(s) + 11`` and
+the write could be as late as ``I(s) + 10``. The loop from bank read to write
+uses 8 - 3 = 5 of those 10 - 3 = 7 cycles. The two cycles left are kept in
+reserve for a second relay stage, if placement calls for one.
+
+3.3 Link latency
+----------------
+
+A transmit word is loaded at edge ``I(last) + 8``, where ``last`` is its
+highest step, and the partner's PHY samples it at ``I(last) + 9``. A received
+word driven after edge ``X`` is captured at ``X + 1``, registered with its
+import address at ``X + 2`` and written into the import bank at ``X + 3``.
+This is 3 of the 4 cycles that the architecture allows, and the word is read
+by bank reads from ``X + 4`` on.
+
+The import bank holds two halves of 64 words. At most ``W`` = ceil(256 / 4) =
+64 words arrive in one design cycle, so the receive index needs 6 bits and
+the two halves fill the 128 words of the bank exactly.
+
+3.4 Import window
+-----------------
+
+The first step that may read a word follows from the link limits of
+"Dawn-LEU tile: ports, registers, timing", section 6.4 (link delay ``D`` of 1
+to 8 cycles, start skew of at most 2 cycles). With ``Ip`` the partner's issue
+edges, its word is sampled at ``Ip(last) + 9``, driven locally after
+``X = Ip(last) + 9 + D`` and readable from edge ``X + 4 = Ip(last) + 13 + D``.
+A local step ``t`` reads at edge ``I(t) + 3``, so it needs ``I(t) >= Ip(last) + 10 + D``. With ``D = 8``
+and the partner 2 cycles late (``Ip = I + 2``) this gives
+``I(t) >= I(last) + 20``. The first safe step is therefore ``last + 20`` in
+the word's own design cycle and ``last + 20 - N`` in the next one. At
+``N = 256`` the highest ``last`` is 255, so every word of the previous design
+cycle can be read from step 19 on.
+
+The window check uses the step counter ``t`` held in the cycle before the
+write edge ``X + 3``, so ``X = I(t) - 2``. The write is late when it is made
+at or after the read edge of the first safe step, that is when
+``X + 3 >= I(last + 20) + 3``. This gives ``t - last >= 22``, or
+``age - last >= 22`` once ``N`` is added to ``t`` for a word of the previous
+design cycle. That is the rule of section 6.4 of the specification.
+
+4 Floorplan
+===========
+
+4.1 Lane pods and outline
+-------------------------
+
+The outline is set by the lane pods and the band stack. A lane forms a pod of
+its two ``fakeram_256x128`` SRAMs facing each other across a 12 um channel.
+The left SRAM is mirrored (MY) so that both pin edges face the channel, and
+the lane's evaluation logic is placed in the channel. A pod is
+2 x 16.72 + 12 = 45.44 um wide. Pods stand back to back, so a band of eight
+pods is 8 x 45.44 = 363.5 um wide. The standard tap insertion skips rows
+under 14 um long beside a macro, which includes every channel row, so the
+floorplan script places the channel taps itself.
+
+The bands are stacked as listed below, from the top edge down. Their heights
+add up to 10 + 84 + 50 + 84 + 65 = 293 um.
+
+===============  ===========  ==========================================================
+Band             Height (um)  Contents
+===============  ===========  ==========================================================
+Top strip        10           Load, sync and trace port registers under their pins
+Upper lanes      84           Lanes 0 to 7, channels open downward onto the spine
+Spine            about 50     Relay registers, select registers and slot multiplexers
+                              at each channel mouth, load unit, control registers,
+                              host side of the register port at the left end
+Lower lanes      84           Lanes 8 to 15, channels open upward onto the spine
+Link band        about 65     PHY at the bottom edge (about x = 40 to 130 um) with its
+                              halo and its registers just above, import bank beside
+                              it, sequencer SRAM, local banks and merge at the centre
+===============  ===========  ==========================================================
+
+The core is about 368 x 295 um, which leaves 2.24 um on each side of the
+centred pod row and 2 um in height for the row and placement grids. Its
+aspect ratio is 368 / 295 = 1.25. The outline is fixed at RTL freeze.
+
+4.2 Macros
+----------
+
+All 38 SRAMs are ASAP7 platform macros. The macros and their areas are
+listed below, with the SRAM sizes taken from their LEF views and the PHY's
+from its hand-off figures.
+
+========================  =====================  =====  ==============  ===========
+Macro                     Use                    Count  Size (um)       Area (um2)
+========================  =====================  =====  ==============  ===========
+``fakeram_256x128``       Term and select SRAMs  32     16.72 x 84.0    44,943.36
+``fakeram_256x64``        Sequencer              1      16.72 x 42.0       702.24
+``fakeregfile_128x64``    Banks 0 to 4           5      8.36 x 33.6      1,404.48
+``link_phy``              Link PHY               1      90.0 x 45.0      4,050.00
+Total                                            39                     51,100.08
+========================  =====================  =====  ==============  ===========
+
+Macros use R0 and MY only and lie on the manufacturing grid. The floorplan
+script finds them by master and instance name and derives every position
+from the outline. The SRAMs obstruct M1 to M4, so M5 to M7 are free above
+them.
+
+4.3 Utilization
+---------------
+
+Utilization is counted as sign-off counts it, as the area of cells, taps and
+macros over the core area, on the synthesized netlist. The core is
+368 x 295 = 108,560 um2. With 51,100 um2 of macros and about 9,000 um2 of
+cells, utilization is 60,100 / 108,560 = 55.4%, against the 56% starting
+target. Each 1,000 um2 of cells moves it by 0.9 points, and 56% is reached at
+0.56 x 108,560 - 51,100 = 9,694 um2 of cells. The core is not shrunk to meet
+56%, because the pods would no longer fit.
+
+After the macros and about 2,000 um2 of PHY halo, (90 + 20) x (45 + 10) -
+4,050, about 55,460 um2 of core is left for 9,000 um2 of cells. The average
+placement density is therefore about 16%. This is intended, since the
+crossbar is bound by wires rather than cells.
+
+4.4 PHY and bank bus
+--------------------
+
+The PHY keeps a 10 um hard placement halo with no cells. Its LEF obstructs
+M1 to M7 over the whole outline, so only M8 and M9 cross it. Its transmit
+and receive registers are placed in the row just above the halo, 10 to 20 um
+from its pins.
+
+The bank bus rises from the banks at the centre of the link band over the
+two centre pods of the lower band (lanes 11 and 12) on M5 and M7, and is
+registered in the spine. Those pods are 2 x 45.44 = 90.88 um wide, which
+gives 90.88 / 0.048 = 1,893 M5 tracks and 90.88 / 0.064 = 1,420 M7 tracks.
+With the 320 bits split evenly, the bus takes 8.5% of the M5 tracks and 11.3%
+of the M7 tracks there. Lane results and their destinations come back down
+to the write registers beside the banks.
+
+4.5 Pins
+--------
+
+The ports are placed by interface on the edges below, spread along each edge
+near their logic. Widths are those of "Dawn-LEU tile: ports, registers,
+timing", section 2.
+
+==========  =============================================================  =====
+Edge        Ports                                                          Pins
+==========  =============================================================  =====
+Top         ``clk``, ``rst_n``, ``ld_*``, ``sync_start``, ``trace_*``       86
+Left        ``hclk``, ``hrst_n``, ``reg_*``                                 73
+Right       ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``           36
+Bottom      none (the PHY lies at this edge)                                 0
+==========  =============================================================  =====
+
+The top edge holds 1 + 1 + 66 + 1 + 17 = 86 pins on 368 um (4.3 um apart on
+average), and the left edge 2 + 71 = 73 pins on 295 um (4.0 um apart).
+
+5 Timing
+========
+
+5.1 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers. The budgets
+and the port conditions are listed below.
+
+======================  ==========  =========  ========================================
+Ports                   Clock       Max (ps)   Note
+======================  ==========  =========  ========================================
+``ld_*`` in and out     ``clk``     310        Minimum 0 ps
+``sync_start``          ``clk``     340        Minimum 0 ps
+``trace_*`` out         ``clk``     270        Minimum 0 ps
+``reg_*`` in and out    ``hclk``    4,000      Minimum 0 ps
+Driving cell and load   all                    Set in the constraints (to be filled in)
+======================  ==========  =========  ========================================
+
+The PHY lies inside the tile, so its 440 ps budgets are arcs of its own
+Liberty views and not port budgets.
+
+5.2 PHY share
+-------------
+
+The PHY takes 440 ps of each period for its transmit setup and its receive
+clock to output. That leaves 680 - 440 = 240 ps for the tile's flop, wire,
+skew to the PHY clock pin and uncertainty. With the scan flop figures of
+section 5.3, transmit uses 120 flop + 10 wire + 30 skew + 20 uncertainty =
+180 ps of it and leaves 60 ps. Receive uses 10 wire + 30 skew + 40 setup +
+20 uncertainty = 100 ps and leaves 140 ps.
+
+The share must be met at both corners. At FF the flop and wire are faster, so
+setup gains margin. Hold at FF depends on the PHY's minimum arcs in its
+Liberty views and on the skew, which is why its registers sit just outside
+the halo and its clock pin is balanced to them (section 6).
+
+5.3 Budget table
+----------------
+
+The estimated SS paths of "Dawn-LEU tile architecture", section 8, were
+recomputed and are listed below. The plan column uses the architecture's
+figures (50 ps flop, 20 ps setup, 20 ps uncertainty). The scan column uses
+the scan flop read from the kit's SS RVT library (``SDFHx1``, about 120 ps
+clock to output at 20 ps clock slew and 5.8 fF, about 40 ps setup), the 10%
+derate on the bank's 50 ps setup (55 ps), and the 100 ps SRAM clock lead
+against a path that ends at an SRAM (section 6).
+
+==================================  ==========================================  =====  =====  =====
+Path                                Plan composition (ps)                       Plan   Scan   Slack
+==================================  ==========================================  =====  =====  =====
+Bank read to relay (est.)           240 SRAM, 100 wire, 20 setup, 20 unc.       380    400    280
+Relay to operand                    50 flop, 200 mux, 40 wire, 20, 20           330    420    260
+Select SRAM to select reg (est.)    240, 80 fan-out, 20, 20                     360    380    300
+Term SRAM to lane result (est.)     240, 130 logic, 20, 20                      410    430    250
+Lane result to write reg            50 flop, 120 wire, 20, 20                   210    300    380
+Write reg to bank write (est.)      50, 120 merge, 50 bank setup, 20            240    415    265
+PHY transmit                        50 flop, 10 wire, 30 skew, 20, 440 PHY      550    620     60
+PHY receive                         440 PHY, 10 wire, 30 skew, 20, 20           520    540    140
+Program load input                  310 outside, 40 buffer and wire, 20, 20     390    410    270
+Trace output                        50 flop, 40 wire and buffer, 20, 270        380    450    230
+==================================  ==========================================  =====  =====  =====
+
+Every plan total matches the architecture's. The slack is 680 ps less the
+scan column. No credit is taken for the SRAM clock lead on paths that start
+at an SRAM.
+
+PHY transmit is the tightest path. The 5% late derate adds 5% of the flop and
+wire delay (6.5 ps), and 22 ps more if it also reaches the PHY's 440 ps arc,
+which leaves about 31 ps. The first placement must confirm the table within
+about 5% of the period (34 ps), so the transmit registers must sit beside
+the PHY pins. At most 28% of cells may be SLVT.
+
+6 Clocks
+========
+
+One tree from ``clk`` reaches the registers, the clock gates, the 38 SRAM
+clock pins and the PHY clock pin. A second small tree from ``hclk`` reaches
+the host side of the register port, its synchronizers and the host reset
+synchronizer. ``clk`` and ``hclk`` are asynchronous. Paths between them pass
+only through ``leu_sync`` and the captured request fields of the register
+port, and are bounded by a maximum delay in the constraints with the hold
+check removed on those paths only.
+
+The SRAM clock pins are placed 50 to 100 ps ahead of the registers that feed
+them. With a lead of at least 50 ps, the hold check at an SRAM input (50 ps
+hold (est.) and 8 ps uncertainty) needs only 8 ps of flop and wire delay, so
+no delay chains are needed. Paths into an SRAM lose the lead (up to 100 ps,
+section 5.3), and paths out of an SRAM gain at least 50 ps. The lead shrinks
+at FF, where the design review put the hold margin at SRAM inputs at 2 to
+18 ps (est.). It is therefore measured at both corners after the first clock
+tree, together with the count of hold buffers on SRAM inputs.
+
+The PHY's arcs count from its clock pin and already include its 60 ps
+internal insertion delay. Its clock pin is therefore balanced to the
+transmit and receive registers, with no offset for the internal delay, and
+the 30 ps skew of section 5.2 is the allowance between them.
+
+7 Resets
+========
+
+Each reset is sampled by ``leu_reset_sync``, so the logic behind it enters and
+leaves reset at an edge of its own clock. The logic is reset synchronously,
+because ASAP7 has no scan flop with an asynchronous reset. The port
+handshakes (``ld_ready``, ``tx_valid``, ``trace_valid``, ``reg_ack``) and the
+SRAM enables are gated by the synchronized reset. In ``scan_mode`` the
+synchronizers are bypassed.
+
+The minimum lengths are given below. The effect of each reset alone is given
+in "Dawn-LEU tile: ports, registers, timing", section 11.
+
+==========  ===================  ===========
+Reset       Minimum length       Time
+==========  ===================  ===========
+``rst_n``   4 ``clk`` cycles     2.72 ns
+``hrst_n``  4 ``hclk`` cycles    40 ns
+==========  ===================  ===========
+
+A reset of 4 cycles spans four edges of its clock. The first and the last of
+them may each be lost to metastability in the synchronizer, so at least two
+edges sample the reset, and the synchronized reset is low for at least two
+cycles, two cycles later. One edge clears every control register and drops
+the handshakes, and the second is margin. Both clocks must run during a
+reset.
+
+8 Modes and test
+================
+
+8.1 Modes
+---------
+
+The tile has two modes, listed below.
+
+=========  ==========  ==========  ===========  =============
+Mode       ``clk``     ``hclk``    ``scan_en``  ``scan_mode``
+=========  ==========  ==========  ===========  =============
+``func``   680 ps      10 ns       0            0
+``shift``  10 ns       10 ns       1            1
+=========  ==========  ==========  ===========  =============
+
+8.2 Scan
+--------
+
+Every flip-flop except the first stage of each synchronizer (``stage1_q``)
+is swapped for a scan flop after the floorplan. Chains are kept within one
+clock domain, about 16 on ``clk`` and 1 on ``hclk``, and are stitched by
+location after global placement. The 17 chains use ``scan_in[16:0]`` and
+``scan_out[16:0]``, with chain 16 on ``hclk``, and the 16 chains on ``clk``
+are balanced in length.
+
+8.3 Clock gates
+---------------
+
+Every clock gate is an ICG reached through ``leu_clock_gate``, with
+``scan_en`` as its test enable. Gates serve the relay, select, operand and
+write registers of the step pipeline, the data assembly register of the load
+unit, and the capture and read data registers of the register port. Each
+gate's enable is the valid signal of the data it loads.
+
+9 Power
+=======
+
+Rails on M1 and M2 follow the rows. Straps on M8 (horizontal) and M9
+(vertical) cover the tile, and via stacks join them to the rails and to the
+SRAMs' M4 supply pins. M9 crosses the PHY's M8 supply pins along its top
+edge.
+
+Static drop at SS must stay within 2% of 0.63 V, that is 12.6 mV, on each
+rail (VDD and VSS). This is the tile's own share, counted from its top
+supply layer. The macro currents used for the analysis are listed below.
+
+========================  =====  ============  ===========  ==============
+Macro                     Count  Current       Power each   Power total
+========================  =====  ============  ===========  ==============
+``fakeram_256x128``       32     2.5 mA        1.575 mW     50.400 mW
+``fakeregfile_128x64``    5      2.0 mA        1.260 mW      6.300 mW
+``fakeram_256x64``        1      1.5 mA        0.945 mW      0.945 mW
+``link_phy``              1      45 mA         28.350 mW    28.350 mW
+Total                     39     136.5 mA                   85.995 mW
+========================  =====  ============  ===========  ==============
+
+The PHY alone draws 45 mA (0.63 V x 45 mA = 28.35 mW) through its pins on one
+edge, so the drop at its supply pins is reported separately by the project's
+own script. The standard cells' power comes from the activity of the
+workload run (section 11).
+
+10 Layers
+=========
+
+The layers are used as listed below. The specification allows signals on M1
+to M7. M1 holds the cell pins and the rails, so signals are routed on M2 to
+M7.
+
+========  ===========  ================================================
+Layer     Direction    Use
+========  ===========  ================================================
+M1        vertical     Cell pins, rails
+M2        horizontal   Rails, signals
+M3 to M7  alternating  Signals (M5 and M7 carry the bank bus)
+M8        horizontal   Supply straps, PHY supply pins
+M9        vertical     Supply straps
+========  ===========  ================================================
+
+Nothing but supply is placed on M8 and M9.
+
+11 Verification
+===============
+
+The testbench ``tb/leu_tile_tb.sv`` is written from the specification by a
+different author than the RTL, and compares traces and transmit words with a
+Python reference model. The run that covers each design review finding is
+named in "Dawn-LEU tile: design review".
+
+The workload run prints ``FIGURE sop_per_cycle N``, the lane results produced
+per cycle while running, which must be at least ``LANES`` (16). A scan shift
+simulation through every chain and a four-state reset simulation, in which no
+control output is unknown after reset, are the project's own checks beside
+sign-off.
