@@ -1,0 +1,70 @@
+# ============================================================================
+# Makefile : build of the Dawn-LEU tile
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+SYNTH_DIR := build/synth
+PNR_DIR   := build/pnr
+
+FILE_LIST := rtl/leu_tile.f
+RTL       := $(shell cat $(FILE_LIST))
+FUNC_SDC  := constraints/leu_tile.func.sdc
+SHIFT_SDC := constraints/leu_tile.shift.sdc
+PHY_LEF   := views/link_phy.lef
+PHY_SS    := views/link_phy_ss.lib
+
+.PHONY: all synth counts floorplan place
+
+all: place
+
+# A stamp holds the md5 sums of a stage's inputs and is rewritten only when
+# they change, so a stage is redone for new content and never for a new date.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_DIR)/leu_tile.v
+
+$(SYNTH_DIR)/inputs.md5: $(FILE_LIST) $(RTL) $(FUNC_SDC) $(PHY_SS) tools/synth.tcl tools/tools.mk
+	$(stamp)
+
+$(SYNTH_DIR)/leu_tile.v: $(SYNTH_DIR)/inputs.md5
+	$(SYNTH) $(SYNTH_DIR) $(FILE_LIST) $(FUNC_SDC) $(PHY_SS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+counts: $(SYNTH_DIR)/leu_tile.v
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+LAYOUT_ENV := LEU_BUILD=$(PNR_DIR) LEU_NETLIST=$(SYNTH_DIR)/leu_tile.v LEU_SDC=$(FUNC_SDC)
+
+FLOORPLAN_TCL := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
+                 flow/taps.tcl flow/pdn.tcl flow/pins.tcl
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+
+$(PNR_DIR)/floorplan.md5: $(SYNTH_DIR)/leu_tile.v $(FUNC_SDC) $(PHY_LEF) $(PHY_SS) $(FLOORPLAN_TCL)
+	$(stamp)
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.md5
+	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
+
+place: $(PNR_DIR)/2_place.odb
+
+$(PNR_DIR)/place.md5: $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl
+	$(stamp)
+
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.md5
+	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/2_place.log flow/place.tcl
