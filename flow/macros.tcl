@@ -1,0 +1,145 @@
+# ==========================================================================
+# macros.tcl : lane pods, link band memories and the PHY
+# ==========================================================================
+
+set core_box [$block getCoreArea]
+set core_lx  [$core_box xMin]
+set core_ly  [$core_box yMin]
+set core_ux  [$core_box xMax]
+set core_uy  [$core_box yMax]
+
+proc snap_x {x} {
+  set offset [expr {$x - $::core_lx}]
+  return [expr {$::core_lx + int(round(double($offset) / $::site_width)) * $::site_width}]
+}
+
+proc snap_y {y} {
+  set offset [expr {$y - $::core_ly}]
+  return [expr {$::core_ly + int(round(double($offset) / $::row_height)) * $::row_height}]
+}
+
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list [um $x] [um $y]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# --------------------------------------------------------------------------
+# Lane pods
+# --------------------------------------------------------------------------
+
+# The select SRAM is mirrored on the left of each pod and the term SRAM stands
+# on the right, so both pin edges face the channel.
+set link_top      [expr {$core_ly + $link_rows * $row_height}]
+set lower_lane_y  $link_top
+set upper_lane_y  [expr {$core_uy - ($top_rows + $lane_rows) * $row_height}]
+set spine_bottom  [expr {$lower_lane_y + $ram_height}]
+set spine_top     $upper_lane_y
+
+set lane_srams [macros_of fakeram_256x128]
+if {[llength $lane_srams] != 2 * $lanes} {
+  error "expected [expr {2 * $lanes}] lane SRAMs, found [llength $lane_srams]"
+}
+foreach inst $lane_srams {
+  set name [$inst getName]
+  if {![regexp {g_lane\\?\[(\d+)\\?\].*u_(term|select)_sram} $name -> lane kind]} {
+    error "lane SRAM $name has no lane index or kind in its name"
+  }
+  set pod  [expr {$lane % $pods_per_band}]
+  set band [expr {$lane / $pods_per_band}]
+  set x [expr {$core_lx + $pod * $pod_pitch}]
+  set y [expr {$band == 0 ? $upper_lane_y : $lower_lane_y}]
+  if {$kind eq "select"} {
+    place_at $inst $x $y MY
+  } else {
+    place_at $inst [expr {$x + $right_offset}] $y R0
+  }
+}
+
+# --------------------------------------------------------------------------
+# PHY and its halo
+# --------------------------------------------------------------------------
+
+set phy [$block findInst u_phy]
+if {$phy eq "NULL"} {
+  error "PHY instance u_phy not found"
+}
+set phy_master [$phy getMaster]
+set phy_x [snap_x [expr {$core_lx + round($phy_left * $dbu)}]]
+place_at $phy $phy_x $core_ly R0
+
+set halo [expr {round($phy_halo * $dbu)}]
+set halo_lx [expr {max($core_lx, $phy_x - $halo)}]
+set halo_ux [expr {min($core_ux, $phy_x + [$phy_master getWidth] + $halo)}]
+set halo_uy [expr {$core_ly + [$phy_master getHeight] + $halo}]
+set phy_blockage [odb::dbBlockage_create $block $halo_lx $core_ly $halo_ux $halo_uy]
+
+# --------------------------------------------------------------------------
+# Link band memories
+# --------------------------------------------------------------------------
+
+# Banks 0 to 3 stand in two facing pairs at the centre, the sequencer SRAM
+# faces its own channel to their right, and the import bank stands against
+# the PHY halo with its pins turned away from it.
+set bank_master       [$db findMaster fakeregfile_128x64]
+set bank_width        [$bank_master getWidth]
+set bank_channel      [expr {round(8.0 * $dbu)}]
+set bank_right_offset [expr {int(ceil(double($bank_width + $bank_channel) / $site_width)) * $site_width}]
+set pair_width        [expr {int(ceil(double($bank_right_offset + $bank_width) / $site_width)) * $site_width}]
+
+set banks [macros_of fakeregfile_128x64]
+if {[llength $banks] != 5} {
+  error "expected 5 register file banks, found [llength $banks]"
+}
+set bank_by_index [dict create]
+foreach inst $banks {
+  set name [$inst getName]
+  if {[string match -nocase *import* $name]} {
+    dict set bank_by_index 4 $inst
+  } elseif {[regexp {u_bank_?\[?(\d)} $name -> index]} {
+    dict set bank_by_index $index $inst
+  } else {
+    error "bank $name has no index in its name"
+  }
+}
+
+set group_width [expr {2 * $pair_width}]
+set group_x     [snap_x [expr {($core_lx + $core_ux - $group_width) / 2}]]
+foreach index {0 1 2 3} {
+  set inst [dict get $bank_by_index $index]
+  set pair_x [expr {$group_x + ($index / 2) * $pair_width}]
+  if {$index % 2 == 0} {
+    place_at $inst $pair_x $core_ly MY
+  } else {
+    place_at $inst [expr {$pair_x + $bank_right_offset}] $core_ly R0
+  }
+}
+place_at [dict get $bank_by_index 4] [snap_x $halo_ux] $core_ly MY
+
+set sequencer_srams [macros_of fakeram_256x64]
+if {[llength $sequencer_srams] != 1} {
+  error "expected one sequencer SRAM, found [llength $sequencer_srams]"
+}
+set sequencer_x [expr {$group_x + $group_width + $bank_right_offset - $bank_width}]
+place_at [lindex $sequencer_srams 0] $sequencer_x $core_ly R0
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts [format "macro %-48s %-18s %-3s %9.3f %9.3f" [$inst getName] \
+    [[$inst getMaster] getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+}

@@ -1,0 +1,104 @@
+# ==========================================================================
+# settings.tcl : layout settings of leu_tile, by stage
+# ==========================================================================
+
+set flow_dir     [file normalize [file dirname [info script]]]
+set project_dir  [file dirname $flow_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set build_dir  [file normalize [env_or LEU_BUILD   $project_dir/build/pnr]]
+set netlist    [file normalize [env_or LEU_NETLIST $project_dir/build/synth/leu_tile.v]]
+set sdc_file   [file normalize [env_or LEU_SDC     $project_dir/constraints/leu_tile.func.sdc]]
+set phy_lef    [file normalize [env_or LEU_PHY_LEF $project_dir/views/link_phy.lef]]
+set phy_lib    [file normalize [env_or LEU_PHY_LIB $project_dir/views/link_phy_ss.lib]]
+file mkdir $build_dir
+
+set design_name  leu_tile
+set thread_count 8
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef \
+  $phy_lef]
+
+# Slow corner only: placement is timed at SS, and hold is left to the tree stage.
+set slow_libs {}
+foreach vt {R L SL} {
+  set tag [dict get {R RVT L LVT SL SLVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+}
+lappend slow_libs \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib \
+  $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+  $phy_lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+set site_name        asap7sc7p5t
+set core_margin      2.16
+set lanes            16
+set pods_per_band    8
+set pod_channel      12.0
+set top_strip_height 10.0
+set spine_height     50.0
+set link_band_height 65.0
+set sram_halo_x      1.08
+set sram_halo_y      0.54
+
+set phy_left         40.0
+set phy_halo         10.0
+
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# --------------------------------------------------------------------------
+# Pins and routing layers
+# --------------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set min_routing_layer    M2
+set max_routing_layer    M7
+set min_clock_layer      M4
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+set rail_width         0.018
+set strap_width        1.6
+set strap_spacing      1.0
+set m8_cut_pitch       0.114
+set stack_cut_pitch    0.114
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set place_density      0.60
+set place_seed         1
