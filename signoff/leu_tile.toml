@@ -1,0 +1,65 @@
+# ============================================================================
+# leu_tile.toml : sign-off configuration of the tile
+# ============================================================================
+include = "signoff/leu_tile.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/leu_tile.v"
+def   = "build/pnr/6_final.def"
+gds   = "build/pnr/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/leu_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/leu_tile.shift.sdc"]
+
+# Clocks and ports beyond the specification's named ones
+[[timing.clock]]
+name           = "*"
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Memories with the project's behavioural models
+[[macro]]
+name  = "fakeram_256x128"
+model = ["views/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["views/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+# Link PHY, a black box
+[[macro]]
+name  = "link_phy"
+lef   = "views/link_phy.lef"
+lib   = { slow = "views/link_phy_ss.lib", typical = "views/link_phy_tt.lib", fast = "views/link_phy_ff.lib" }
+model = ["views/link_phy_model.sv"]
+
+# Scan added in the layout
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
