@@ -68,3 +68,15 @@ $(PNR_DIR)/place.md5: $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/settings.tcl f
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.md5
 	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/2_place.log flow/place.tcl
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: ci bench
+
+bench:
+	tests/run_bench.sh
+
+ci:
+	tests/ci.sh

@@ -1,0 +1,18 @@
+.. ==========================================================================
+.. README.rst : table of layout and synthesis runs
+.. ==========================================================================
+
+==================
+Runs of the tile
+==================
+
+Each run that decided something has a record in this folder. Setup figures
+are at SS with 680 ps and 20 ps uncertainty, from the stage named. Hold,
+overflow and DRC are blank where the stage does not give them.
+
+======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
+Run     Commit      Stage        WNS (ps)   TNS (ns)     Hold (ps)  Overflow  DRC    Area
+======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
+r01     132fb7f     synthesis    +9 (est.)                                           49,725 cells
+r02     b7851fd     placement    -215.8     -37.80                                   54.97% utilization
+======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
