@@ -429,7 +429,7 @@ with the other, at any time, and transfers may begin in the first cycle after
 it ends.
 
 At power-up both resets are asserted, and ``rst_n`` must stay asserted until
-``hrst_n`` has been asserted for at least 4 ``hclk`` cycles. The main domain
+``hrst_n`` has been asserted for at least 5 ``hclk`` cycles. The main domain
 can't tell a request left in the host side's registers at power-up from one
 that has waited through a main reset, so the host side must be cleared first.
 A host that keeps ``reg_req`` high through ``hrst_n`` makes a new access once

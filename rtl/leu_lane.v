@@ -16,13 +16,13 @@ module leu_lane (
     input              select_valid,
     input              operand_valid,
     input      [7:0]   term_addr,
-    output     [71:0]  operand_select,
+    output     [167:0] operand_select,
     input      [7:0]   operands,
 
     output reg         result,
-    output reg [1:0]   destination_bank,
-    output reg [5:0]   destination_bit,
-    output reg         destination_write
+    output     [1:0]   destination_bank,
+    output     [5:0]   destination_bit,
+    output             destination_write
 );
 
     // ----------------------------------------------------------------------
@@ -34,7 +34,7 @@ module leu_lane (
     wire [127:0] select_word;
     // verilator lint_on UNUSEDSIGNAL
     wire         select_clock;
-    reg  [88:0]  select_q;
+    reg  [88:72] select_q;
 
     leu_sram_256x128 u_select_sram (
         .clk    (clk),
@@ -53,9 +53,36 @@ module leu_lane (
     );
 
     always @(posedge select_clock)
-        select_q <= select_word[88:0];
+        select_q <= select_word[88:72];
 
-    assign operand_select = select_q[71:0];
+    // Each 9-bit select is registered as a one-hot bank pick and two one-hot
+    // halves of the bit index, 21 bits an operand, so that the slot
+    // multiplexers are plain AND-OR trees. A select from 320 to 511 picks no
+    // bank and reads 0.
+    genvar operand;
+    genvar index;
+    generate
+        for (operand = 0; operand < 8; operand = operand + 1) begin : g_operand
+            wire [8:0]  select = select_word[9*operand +: 9];
+            wire [4:0]  bank_pick;
+            wire [7:0]  high_pick;
+            wire [7:0]  low_pick;
+            reg  [20:0] pick_q;
+
+            for (index = 0; index < 8; index = index + 1) begin : g_index
+                if (index < 5) begin : g_bank
+                    assign bank_pick[index] = select[8:6] == index;
+                end
+                assign high_pick[index] = select[5:3] == index;
+                assign low_pick[index]  = select[2:0] == index;
+            end
+
+            always @(posedge select_clock)
+                pick_q <= {bank_pick, high_pick, low_pick};
+
+            assign operand_select[21*operand +: 21] = pick_q;
+        end
+    endgenerate
 
     // ----------------------------------------------------------------------
     // Operand stage
@@ -80,6 +107,12 @@ module leu_lane (
         bit_q         <= select_q[87:82];
         write_q       <= select_q[88];
     end
+
+    // The destination leaves the lane a stage ahead of the result and is
+    // registered again beside the banks.
+    assign destination_bank  = bank_q;
+    assign destination_bit   = bit_q;
+    assign destination_write = write_q;
 
     // ----------------------------------------------------------------------
     // Term SRAM
@@ -112,11 +145,7 @@ module leu_lane (
         end
     endgenerate
 
-    always @(posedge clk) begin
-        result            <= |term_true;
-        destination_bank  <= bank_q;
-        destination_bit   <= bit_q;
-        destination_write <= write_q;
-    end
+    always @(posedge clk)
+        result <= |term_true;
 
 endmodule

@@ -7,6 +7,7 @@ module leu_link_adapter #(
 ) (
     input              clk,
     input              rst_n,
+    input              rst_n_next,
 
     input              result_valid,
     input  [1:0]       result_slot,
@@ -38,7 +39,8 @@ module leu_link_adapter #(
     // ----------------------------------------------------------------------
 
     reg send_q;
-    reg tx_valid_q;
+    reg tx_valid_n_q;
+    reg busy_q;
 
     always @(posedge clk)
         if (!rst_n)
@@ -46,14 +48,22 @@ module leu_link_adapter #(
         else
             send_q <= result_valid & result_word_last;
 
-    always @(posedge clk)
-        if (!rst_n)
-            tx_valid_q <= 1'b0;
-        else
-            tx_valid_q <= send_q;
+    // tx_valid and tx_data come straight from flops placed above the PHY,
+    // because the PHY's setup leaves 240 ps for flop, wire and skew. The
+    // reset and the zero while not valid are taken in their D input. The
+    // flops hold the active-low value, so that the inverted output of the
+    // ASAP7 flop drives the pin with no gate after it.
+    wire transmit_take = send_q & rst_n_next;
 
-    assign transmit_busy = tx_valid_q;
-    assign tx_valid      = tx_valid_q & rst_n;
+    always @(posedge clk)
+        tx_valid_n_q <= ~transmit_take;
+
+    // The sequencer reads its own copy, which keeps the pin's net short.
+    always @(posedge clk)
+        busy_q <= transmit_take;
+
+    assign transmit_busy = busy_q;
+    assign tx_valid      = ~tx_valid_n_q;
 
     // Step 4m+k fills slot k. Slot 0 also clears the other slots, so a short
     // last word goes out with its unused bits at 0.
@@ -63,17 +73,16 @@ module leu_link_adapter #(
             wire             load  = result_valid & result_slot == slot;
             wire             clear = result_valid & result_slot == 2'd0;
             reg  [LANES-1:0] pack_q;
-            reg  [LANES-1:0] word_q;
+            reg  [LANES-1:0] word_n_q;
 
             always @(posedge clk)
                 if (load | clear)
                     pack_q <= lane_result & {LANES{load}};
 
             always @(posedge clk)
-                if (send_q)
-                    word_q <= pack_q;
+                word_n_q <= ~(pack_q & {LANES{transmit_take}});
 
-            assign tx_data[16*slot +: LANES] = word_q & {LANES{tx_valid}};
+            assign tx_data[16*slot +: LANES] = ~word_n_q;
 
             if (LANES < 16) begin : g_pad
                 assign tx_data[16*slot+15 : 16*slot+LANES] = 0;

@@ -32,14 +32,70 @@ module leu_net_memory #(
 );
 
     // ----------------------------------------------------------------------
+    // Destination register
+    // ----------------------------------------------------------------------
+
+    // The lanes send their destinations one stage ahead of the results. They
+    // are registered here, beside the banks, so that the wire from the lanes
+    // and the collision check below each have a cycle of their own.
+    reg [2*LANES-1:0] destination_bank_q;
+    reg [6*LANES-1:0] destination_bit_q;
+    reg [LANES-1:0]   destination_write_q;
+
+    always @(posedge clk) begin
+        destination_bank_q  <= lane_bank;
+        destination_bit_q   <= lane_bit;
+        destination_write_q <= lane_write;
+    end
+
+    // ----------------------------------------------------------------------
     // Write register
     // ----------------------------------------------------------------------
 
+    // Destinations are registered in one-hot form, one field at a time with
+    // the lanes side by side, so that the merge into the bank write ports is
+    // a plain AND-OR. A lane whose bank bit a higher lane also writes is
+    // dropped here, which leaves at most one lane on every bit.
+    wire [4*LANES-1:0] mask_next;
+    wire [4*LANES-1:0] data_next;
+    wire [8*LANES-1:0] high_next;
+    wire [8*LANES-1:0] low_next;
+
+    genvar lane;
+    genvar other;
+    genvar index;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            wire [7:0]       target = {destination_bank_q[2*lane +: 2], destination_bit_q[6*lane +: 6]};
+            wire [LANES-1:0] claimed;
+            wire             kept;
+
+            for (other = 0; other < LANES; other = other + 1) begin : g_other
+                if (other > lane) begin : g_higher
+                    assign claimed[other] = destination_write_q[other] & {destination_bank_q[2*other +: 2], destination_bit_q[6*other +: 6]} == target;
+                end else begin : g_lower
+                    assign claimed[other] = 1'b0;
+                end
+            end
+
+            assign kept = destination_write_q[lane] & ~|claimed;
+
+            for (index = 0; index < 8; index = index + 1) begin : g_index
+                if (index < 4) begin : g_bank
+                    assign mask_next[LANES*index + lane] = kept & target[7:6] == index;
+                    assign data_next[LANES*index + lane] = kept & target[7:6] == index & lane_result[lane];
+                end
+                assign high_next[LANES*index + lane] = target[5:3] == index;
+                assign low_next[LANES*index + lane]  = target[2:0] == index;
+            end
+        end
+    endgenerate
+
     wire               write_clock;
-    reg  [LANES-1:0]   result_q;
-    reg  [2*LANES-1:0] bank_q;
-    reg  [6*LANES-1:0] bit_q;
-    reg  [LANES-1:0]   write_q;
+    reg  [4*LANES-1:0] mask_q;
+    reg  [4*LANES-1:0] data_q;
+    reg  [8*LANES-1:0] high_q;
+    reg  [8*LANES-1:0] low_q;
     reg  [27:0]        write_addr_q;
 
     leu_clock_gate u_write_gate (
@@ -50,10 +106,10 @@ module leu_net_memory #(
     );
 
     always @(posedge write_clock) begin
-        result_q     <= lane_result;
-        bank_q       <= lane_bank;
-        bit_q        <= lane_bit;
-        write_q      <= lane_write;
+        mask_q       <= mask_next;
+        data_q       <= data_next;
+        high_q       <= high_next;
+        low_q        <= low_next;
         write_addr_q <= step_write_addr;
     end
 
@@ -61,37 +117,27 @@ module leu_net_memory #(
     // Write-back merge
     // ----------------------------------------------------------------------
 
-    // Target index 64 * bank + bit addresses the 256 local bank bits.
-    wire [256*LANES-1:0] lane_target;
-    wire [4*LANES-1:0]   lane_bank_write;
+    // Bit 64 * bank + 8 * high + low of the 256 local bank bits
+    wire [255:0] merge_data;
+    wire [255:0] merge_mask;
+    wire [3:0]   merge_bank;
 
-    genvar lane;
+    genvar bank;
+    genvar high;
+    genvar low;
     generate
-        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            wire [7:0] target = {bank_q[2*lane +: 2], bit_q[6*lane +: 6]};
-            assign lane_target[256*lane +: 256] = {255'd0, write_q[lane]} << target;
-            assign lane_bank_write[4*lane +: 4] = {3'd0, write_q[lane]} << bank_q[2*lane +: 2];
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_merge
+            assign merge_bank[bank] = |mask_q[LANES*bank +: LANES];
+
+            for (high = 0; high < 8; high = high + 1) begin : g_high
+                for (low = 0; low < 8; low = low + 1) begin : g_low
+                    wire [LANES-1:0] hit = high_q[LANES*high +: LANES] & low_q[LANES*low +: LANES];
+                    assign merge_mask[64*bank+8*high+low] = |(mask_q[LANES*bank +: LANES] & hit);
+                    assign merge_data[64*bank+8*high+low] = |(data_q[LANES*bank +: LANES] & hit);
+                end
+            end
         end
     endgenerate
-
-    // Walk the lanes from the top down and keep only bits that no higher
-    // lane has claimed. Both sums are OR chains, so synthesis can balance
-    // them, where a priority multiplexer chain would stay 16 deep.
-    reg [255:0] merge_data;
-    reg [255:0] merge_mask;
-    reg [3:0]   merge_bank;
-    integer     index;
-
-    always @(*) begin
-        merge_data = 256'd0;
-        merge_mask = 256'd0;
-        merge_bank = 4'd0;
-        for (index = LANES - 1; index >= 0; index = index - 1) begin
-            merge_data = merge_data | (lane_target[256*index +: 256] & ~merge_mask & {256{result_q[index]}});
-            merge_mask = merge_mask | lane_target[256*index +: 256];
-            merge_bank = merge_bank | lane_bank_write[4*index +: 4];
-        end
-    end
 
     // ----------------------------------------------------------------------
     // Local banks 0 to 3
@@ -104,7 +150,6 @@ module leu_net_memory #(
     wire [255:0] bank_write_mask;
     wire [27:0]  bank_write_addr;
 
-    genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_port
             assign bank_write[bank]               = load_write ? load_bank == bank : writeback_valid & rst_n & merge_bank[bank];

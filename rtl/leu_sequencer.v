@@ -7,6 +7,7 @@ module leu_sequencer #(
 ) (
     input             clk,
     input             rst_n,
+    input             rst_n_next,
 
     input             access_valid,
     input             access_write,
@@ -64,8 +65,12 @@ module leu_sequencer #(
     // ----------------------------------------------------------------------
 
     reg  [1:0] state;
+    reg  [1:0] state_next;
+    reg        stopped_n_q;
     reg        start_pending;
     reg        stop_pending;
+    reg        stop_q;
+    reg        clear_q;
     reg        sync_q;
     reg  [7:1] valid_q;
 
@@ -82,17 +87,30 @@ module leu_sequencer #(
     wire steps_write   = access_valid & access_write & access_addr == 4'd1 & stopped;
     wire status_write  = access_valid & access_write & access_addr == 4'd2;
 
+    // A start goes through start_pending and is taken at the earliest one
+    // cycle after its write, so that ld_ready is a single gate after flops.
+    // Stop and link clear wait one cycle with it, to keep the order of the
+    // command bits of one CONTROL write.
+    always @(posedge clk)
+        if (!rst_n) begin
+            stop_q  <= 1'b0;
+            clear_q <= 1'b0;
+        end else begin
+            stop_q  <= stop_command;
+            clear_q <= clear_command;
+        end
+
     // Bits of one CONTROL write act in the order start, stop, link clear,
     // each on the state that the one before it leaves.
-    wire start_take   = stopped & (start_pending | start_command) & load_idle;
+    wire start_take   = ~stopped_n_q & start_pending & load_idle;
     wire end_of_cycle = running & step_count == steps_last;
     wire aligned_sync = sync_q & end_of_cycle;
-    wire drain_begin  = aligned_sync & (stop_pending | stop_command);
-    wire disarm       = stop_command & (armed | start_take);
+    wire drain_begin  = aligned_sync & (stop_pending | stop_q);
+    wire disarm       = stop_q & (armed | start_take);
 
-    assign run_start   = armed & sync_q & ~stop_command;
-    assign link_clear  = clear_command & (disarm | stopped & ~start_take);
-    assign load_accept = stopped & ~start_take;
+    assign run_start   = armed & sync_q & ~stop_q;
+    assign link_clear  = clear_q & (disarm | stopped & ~start_take);
+    assign load_accept = ~stopped_n_q & ~(start_pending & load_idle);
 
     // ----------------------------------------------------------------------
     // Run state
@@ -104,31 +122,44 @@ module leu_sequencer #(
         else
             sync_q <= sync_start;
 
-    always @(posedge clk)
-        if (!rst_n)
-            state <= STOPPED;
-        else if (disarm)
-            state <= STOPPED;
+    always @(*)
+        if (disarm)
+            state_next = STOPPED;
         else if (start_take)
-            state <= ARMED;
+            state_next = ARMED;
         else if (run_start)
-            state <= RUNNING;
+            state_next = RUNNING;
         else if (drain_begin)
-            state <= DRAINING;
+            state_next = DRAINING;
         else if (draining & ~|valid_q & ~transmit_busy)
-            state <= STOPPED;
+            state_next = STOPPED;
+        else
+            state_next = state;
+
+    // stopped_n_q also reads not stopped from the first cycle of a reset to
+    // its end, so that ld_ready needs no reset term. It is held active low,
+    // so that the inverted output of the ASAP7 flop feeds the one gate
+    // before the port.
+    always @(posedge clk)
+        if (!rst_n) begin
+            state       <= STOPPED;
+            stopped_n_q <= ~rst_n_next;
+        end else begin
+            state       <= state_next;
+            stopped_n_q <= ~(state_next == STOPPED & rst_n_next);
+        end
 
     always @(posedge clk)
         if (!rst_n)
             start_pending <= 1'b0;
         else
-            start_pending <= stopped & (start_pending | start_command) & ~load_idle;
+            start_pending <= stopped & (start_pending | start_command) & ~start_take;
 
     always @(posedge clk)
         if (!rst_n)
             stop_pending <= 1'b0;
         else
-            stop_pending <= running & (stop_pending | stop_command) & ~aligned_sync;
+            stop_pending <= running & (stop_pending | stop_q) & ~aligned_sync;
 
     // ----------------------------------------------------------------------
     // Step counter and design cycles

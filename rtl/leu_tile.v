@@ -39,21 +39,27 @@ module leu_tile #(
     // ----------------------------------------------------------------------
 
     wire main_rst_n;
+    wire main_rst_n_next;
     wire host_rst_n;
 
     leu_reset_sync u_main_reset_sync (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (main_rst_n)
+        .clk        (clk),
+        .rst_n_in   (rst_n),
+        .scan_mode  (scan_mode),
+        .rst_n_out  (main_rst_n),
+        .rst_n_next (main_rst_n_next)
     );
 
+    // The host side has no port flop that needs the early reset.
+    // verilator lint_off PINCONNECTEMPTY
     leu_reset_sync u_host_reset_sync (
-        .clk       (hclk),
-        .rst_n_in  (hrst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (host_rst_n)
+        .clk        (hclk),
+        .rst_n_in   (hrst_n),
+        .scan_mode  (scan_mode),
+        .rst_n_out  (host_rst_n),
+        .rst_n_next ()
     );
+    // verilator lint_on PINCONNECTEMPTY
 
     // ----------------------------------------------------------------------
     // Register port
@@ -88,39 +94,44 @@ module leu_tile #(
     // Program load
     // ----------------------------------------------------------------------
 
-    wire         load_accept;
-    wire         load_idle;
-    wire         load_write_valid;
-    wire [1:0]   load_target;
-    wire [3:0]   load_lane;
-    wire [7:0]   load_addr;
-    wire [127:0] load_data;
-    wire         load_error;
+    localparam GROUPS = (LANES + 3) / 4;
 
-    leu_program_load u_program_load (
-        .clk          (clk),
-        .rst_n        (main_rst_n),
-        .scan_en      (scan_en),
-        .ld_valid     (ld_valid),
-        .ld_data      (ld_data),
-        .ld_ready     (ld_ready),
-        .accept       (load_accept),
-        .idle         (load_idle),
-        .write_valid  (load_write_valid),
-        .write_target (load_target),
-        .write_lane   (load_lane),
-        .write_addr   (load_addr),
-        .write_data   (load_data),
-        .load_error   (load_error)
+    wire                  load_accept;
+    wire                  load_idle;
+    wire                  load_error;
+    wire [LANES-1:0]      term_write;
+    wire [LANES-1:0]      select_write;
+    wire [8*GROUPS-1:0]   lane_write_addr;
+    wire [128*GROUPS-1:0] lane_write_data;
+    wire                  step_write;
+    wire                  bank_write;
+    wire [1:0]            write_bank;
+    wire [7:0]            memory_write_addr;
+    wire [63:0]           memory_write_data;
+
+    leu_program_load #(
+        .LANES (LANES)
+    ) u_program_load (
+        .clk               (clk),
+        .rst_n             (main_rst_n),
+        .rst_n_next        (main_rst_n_next),
+        .scan_en           (scan_en),
+        .ld_valid          (ld_valid),
+        .ld_data           (ld_data),
+        .ld_ready          (ld_ready),
+        .accept            (load_accept),
+        .idle              (load_idle),
+        .load_error        (load_error),
+        .term_write        (term_write),
+        .select_write      (select_write),
+        .lane_write_addr   (lane_write_addr),
+        .lane_write_data   (lane_write_data),
+        .step_write        (step_write),
+        .bank_write        (bank_write),
+        .write_bank        (write_bank),
+        .memory_write_addr (memory_write_addr),
+        .memory_write_data (memory_write_data)
     );
-
-    // Write requests are dropped in the first cycle of a reset, before the
-    // load unit clears its own request.
-    wire load_write   = load_write_valid & main_rst_n;
-    wire step_write   = load_write & load_target == 2'd0;
-    wire term_write   = load_write & load_target == 2'd1;
-    wire select_write = load_write & load_target == 2'd2;
-    wire bank_write   = load_write & load_target == 2'd3;
 
     // ----------------------------------------------------------------------
     // Sequencer
@@ -154,6 +165,7 @@ module leu_tile #(
     ) u_sequencer (
         .clk             (clk),
         .rst_n           (main_rst_n),
+        .rst_n_next      (main_rst_n_next),
         .access_valid    (access_valid),
         .access_write    (access_write),
         .access_addr     (access_addr),
@@ -164,8 +176,8 @@ module leu_tile #(
         .load_accept     (load_accept),
         .load_error      (load_error),
         .step_write      (step_write),
-        .write_addr      (load_addr),
-        .write_data      (load_data[63:0]),
+        .write_addr      (memory_write_addr),
+        .write_data      (memory_write_data),
         .window_error    (window_error),
         .transmit_busy   (transmit_busy),
         .receive_index   (receive_index),
@@ -194,16 +206,16 @@ module leu_tile #(
     // Net memory and crossbar
     // ----------------------------------------------------------------------
 
-    wire [319:0]        bank_data;
-    wire [72*LANES-1:0] operand_select;
-    wire [8*LANES-1:0]  operands;
-    wire [LANES-1:0]    lane_result;
-    wire [2*LANES-1:0]  lane_bank;
-    wire [6*LANES-1:0]  lane_bit;
-    wire [LANES-1:0]    lane_write;
-    wire                import_write;
-    wire [6:0]          import_addr;
-    wire [63:0]         import_data;
+    wire [319:0]         bank_data;
+    wire [168*LANES-1:0] operand_select;
+    wire [8*LANES-1:0]   operands;
+    wire [LANES-1:0]     lane_result;
+    wire [2*LANES-1:0]   lane_bank;
+    wire [6*LANES-1:0]   lane_bit;
+    wire [LANES-1:0]     lane_write;
+    wire                 import_write;
+    wire [6:0]           import_addr;
+    wire [63:0]          import_data;
 
     leu_net_memory #(
         .LANES (LANES)
@@ -222,9 +234,9 @@ module leu_tile #(
         .lane_write      (lane_write),
         .step_write_addr (step_write_addr),
         .load_write      (bank_write),
-        .load_bank       (load_lane[1:0]),
-        .load_addr       (load_addr[6:0]),
-        .load_data       (load_data[63:0]),
+        .load_bank       (write_bank),
+        .load_addr       (memory_write_addr[6:0]),
+        .load_data       (memory_write_data),
         .import_write    (import_write),
         .import_addr     (import_addr),
         .import_data     (import_data)
@@ -252,16 +264,16 @@ module leu_tile #(
             leu_lane u_lane (
                 .clk               (clk),
                 .scan_en           (scan_en),
-                .select_write      (select_write & load_lane == lane),
-                .term_write        (term_write & load_lane == lane),
-                .write_addr        (load_addr),
-                .write_data        (load_data),
+                .select_write      (select_write[lane]),
+                .term_write        (term_write[lane]),
+                .write_addr        (lane_write_addr[8*(lane/4) +: 8]),
+                .write_data        (lane_write_data[128*(lane/4) +: 128]),
                 .select_read       (read_valid),
                 .select_addr       (select_addr),
                 .select_valid      (relay_valid),
                 .operand_valid     (operand_valid),
                 .term_addr         (term_addr),
-                .operand_select    (operand_select[72*lane +: 72]),
+                .operand_select    (operand_select[168*lane +: 168]),
                 .operands          (operands[8*lane +: 8]),
                 .result            (lane_result[lane]),
                 .destination_bank  (lane_bank[2*lane +: 2]),
@@ -285,6 +297,7 @@ module leu_tile #(
     ) u_link_adapter (
         .clk              (clk),
         .rst_n            (main_rst_n),
+        .rst_n_next       (main_rst_n_next),
         .result_valid     (result_valid),
         .result_slot      (step_slot),
         .result_word_last (step_word_last),
@@ -324,7 +337,7 @@ module leu_tile #(
         .LANES (LANES)
     ) u_trace (
         .clk          (clk),
-        .rst_n        (main_rst_n),
+        .rst_n_next   (main_rst_n_next),
         .trace_load   (result_valid & step_trace),
         .lane_result  (lane_result),
         .trace_valid  (trace_valid),
