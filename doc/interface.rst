@@ -405,7 +405,9 @@ Two command bits in one write           Start, then stop, then link clear
 =========
 
 Each reset is sampled by its own synchronizer, so the logic behind it enters
-and leaves reset at an edge of its clock. Control registers are reset, and
+and leaves reset at an edge of its clock. A change of ``rst_n`` that is sampled at
+edge ``a`` of ``clk`` takes effect at edge ``a + 2``, for assertion and release
+alike, and ``hrst_n`` acts the same way on ``hclk``. Control registers are reset, and
 SRAM contents are kept. No port accepts a transfer while the logic behind it
 is in reset: ``ld_ready``, ``trace_valid``, ``tx_valid`` and ``reg_ack`` are
 low, and no SRAM is written, from the edge at which the synchronized reset
