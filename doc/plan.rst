@@ -57,7 +57,11 @@ Total                                                                        73,
 =====================  ==================================================  ========
 
 The unit estimates add up to 73,100 cells, which is 6,900 short of the tile
-estimate of about 80,000. The first synthesis replaces both figures.
+estimate of about 80,000. The first synthesis gave 49,725 cells, and the RTL
+restructured after the first placement gives 46,877 (crossbar 25,227, lanes
+10,115, net memory 8,105, load 1,117, the rest under 1,000 each). ``LANES``
+stays at 16, its maximum, because fewer lanes only move the count further
+from 80,000 (run record r01).
 
 2.2 Lane count
 --------------
@@ -97,12 +101,14 @@ I+0     issue        Step counter holds ``s`` and addresses the sequencer SRAM
 I+1     sequence     Sequencer SRAM reads the step word
 I+2     step         Step word registered, five bank read addresses driven
 I+3     bank read    Five banks read 320 bits, select SRAMs read word ``s``
-I+4     relay        Bank bits registered for each group of four lanes,
-                     select words registered at each lane
+I+4     relay        Bank bits registered for each pair of lanes, selects
+                     registered at each lane as one-hot bank and bit picks
 I+5     operand      Slot multiplexers registered, term SRAMs read word ``s``
-I+6     evaluate     Literal masking, ANDs and OR registered as the result
-I+7     write reg    Results and write addresses registered beside the
-                     banks, trace register loaded
+I+6     evaluate     Literal masking, ANDs and OR registered as the result,
+                     destinations registered beside the banks
+I+7     write reg    Lanes overruled by a higher lane on the same bit
+                     dropped, results and one-hot destinations registered
+                     beside the banks, trace register loaded
 I+8     write        Results merged by bit into the local banks, transmit
                      register loaded for the last step of a word
 ======  ===========  ========================================================
@@ -280,7 +286,7 @@ Ports                   Clock       Max (ps)   Note
 ``sync_start``          ``clk``     340        Minimum 0 ps
 ``trace_*`` out         ``clk``     270        Minimum 0 ps
 ``reg_*`` in and out    ``hclk``    4,000      Minimum 0 ps
-Driving cell and load   all                    Set in the constraints (to be filled in)
+Driving cell and load   all                    ``BUFx2_ASAP7_75t_R``, 4 fF
 ======================  ==========  =========  ========================================
 
 The PHY lies inside the tile, so its 440 ps budgets are arcs of its own
@@ -366,7 +372,11 @@ the 30 ps skew of section 5.2 is the allowance between them.
 ========
 
 Each reset is sampled by ``leu_reset_sync``, so the logic behind it enters and
-leaves reset at an edge of its own clock. The logic is reset synchronously,
+leaves reset at an edge of its own clock. The synchronizer has three stages.
+The logic takes its reset from the third, and the registers that drive
+``tx_*`` and ``trace_*`` take the second, which is the value the third takes
+at the next edge, so that those outputs fall at the same edge as the rest of
+the logic while coming straight from flops. The logic is reset synchronously,
 because ASAP7 has no scan flop with an asynchronous reset. The port
 handshakes (``ld_ready``, ``tx_valid``, ``trace_valid``, ``reg_ack``) and the
 SRAM enables are gated by the synchronized reset. In ``scan_mode`` the
