@@ -72,11 +72,46 @@ puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, pod pitch %.3f u
 puts [format "bands (rows): top %d, lanes %d, spine %d, link %d" $top_rows $lane_rows $spine_rows $link_rows]
 
 # --------------------------------------------------------------------------
-# Macros, scan flops, taps, grid, pins
+# Supply strap positions
+# --------------------------------------------------------------------------
+
+# M9 runs at a quarter of the pod pitch, with one VDD and VSS pair centred on
+# each channel, so every lane SRAM and every channel gets both nets. A strap
+# offset gives the centre line of the first strap, not its edge.
+set strap_pair  [expr {2 * $strap_width + $strap_spacing}]
+set m9_pitch    [expr {[um $pod_pitch] / 4.0}]
+set channel_mid [expr {[um [expr {$ram_width + $right_offset}]] / 2.0}]
+set m9_offset   [expr {fmod($channel_mid - $strap_pair / 2.0 + $strap_width / 2.0, $m9_pitch)}]
+
+# --------------------------------------------------------------------------
+# Macros and scan flops
 # --------------------------------------------------------------------------
 
 source $flow_dir/macros.tcl
 source $flow_dir/scan_swap.tcl
+
+# --------------------------------------------------------------------------
+# M8 strap bands
+# --------------------------------------------------------------------------
+
+# M8 runs parallel to the rails, so a strap would cut off every rail of the
+# other net beneath it. Each M8 pair therefore lies over a band without rows,
+# one across the PHY at half its height and one at the middle of the spine.
+set phy_box     [$phy getBBox]
+set band_margin [expr {$m8_row_margin * $row_height}]
+set band_height [expr {round($strap_pair * $dbu)}]
+set m8_bands {}
+foreach middle [list [expr {([$phy_box yMin] + [$phy_box yMax]) / 2}] \
+                     [expr {($spine_bottom + $spine_top) / 2}]] {
+  set strap_y [snap_y [expr {$middle - $band_height / 2}]]
+  lappend m8_bands [list $strap_y [expr {$strap_y - $band_margin}] \
+    [expr {$strap_y + $band_height + $band_margin}]]
+}
+
+# --------------------------------------------------------------------------
+# Taps, grid, pins
+# --------------------------------------------------------------------------
+
 source $flow_dir/taps.tcl
 source $flow_dir/pdn.tcl
 source $flow_dir/pins.tcl

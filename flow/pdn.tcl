@@ -1,22 +1,11 @@
 # ==========================================================================
-# pdn.tcl : rails, M9 straps, macro connections
+# pdn.tcl : rails, M8 and M9 straps, macro connections
 # ==========================================================================
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-
-# --------------------------------------------------------------------------
-# Strap positions
-# --------------------------------------------------------------------------
-
-# M9 runs at a quarter of the pod pitch, with one VDD and VSS pair centred on
-# each channel, so every lane SRAM and every channel gets both nets.
-set pair_width   [expr {2 * $strap_width + $strap_spacing}]
-set m9_pitch     [expr {[um $pod_pitch] / 4.0}]
-set channel_mid  [expr {[um [expr {$ram_width + $right_offset}]] / 2.0}]
-set m9_offset    [expr {fmod($channel_mid - $pair_width / 2.0, $m9_pitch)}]
 
 # --------------------------------------------------------------------------
 # Core grid
@@ -32,6 +21,22 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
 # --------------------------------------------------------------------------
+# M8 straps
+# --------------------------------------------------------------------------
+
+# M8 has a grid of its own. In the core grid it would be the first layer above
+# the rails, and the channel repair then sees every rail between two M8 pairs
+# as cut off (PDN-0179).
+define_pdn_grid -name mesh -voltage_domains CORE
+foreach band $m8_bands {
+  set strap_y [lindex $band 0]
+  add_pdn_stripe -grid mesh -layer M8 -width $strap_width -spacing $strap_spacing \
+    -pitch [um [$core_box dy]] -number_of_straps 1 \
+    -offset [expr {[um [expr {$strap_y - $core_ly}]] + $strap_width / 2.0}]
+}
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch]
+
+# --------------------------------------------------------------------------
 # Macro grids
 # --------------------------------------------------------------------------
 
@@ -45,3 +50,7 @@ define_pdn_grid -macro -name phy -voltage_domains CORE -instances u_phy
 add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch]
 
 pdngen
+
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning
+}

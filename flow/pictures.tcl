@@ -12,17 +12,29 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $build_dir/$stage.def
 
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+
+# --------------------------------------------------------------------------
+# Whole tile and link band
+# --------------------------------------------------------------------------
+
 # Rails and straps hide the cells, so every supply layer is left out.
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.25 {*}$hidden $build_dir/$stage.png
-
-# Link band and spine at a closer scale
-set block [ord::get_db_block]
-set die   [$block getDieArea]
-set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set width [expr {[$die dx] / double($dbu)}]
 save_image -resolution 0.1 -area [list 0 0 $width 160] {*}$hidden $build_dir/${stage}_link_band.png
 
+# --------------------------------------------------------------------------
+# Placement density
+# --------------------------------------------------------------------------
+
+set density $hidden
+lappend density -display_option [list {Heat Maps/Placement Density} true]
+save_image -resolution 0.25 {*}$density $build_dir/${stage}_density.png
+save_image -resolution 0.1 -area [list 0 145 $width 207] {*}$density $build_dir/${stage}_density_spine.png
+save_image -resolution 0.1 -area [list 0 0 $width 72] {*}$density $build_dir/${stage}_density_link_band.png

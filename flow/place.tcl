@@ -1,5 +1,5 @@
 # ==========================================================================
-# place.tcl : timing-driven global and detailed placement
+# place.tcl : global placement, scan chains, repair, detailed placement
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -12,6 +12,10 @@ read_db $build_dir/1_floorplan.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
+# Clock wires are priced at the values of M5, where the tree will mostly run,
+# in place of the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
@@ -20,15 +24,45 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # Global placement
 # --------------------------------------------------------------------------
 
+# Until the tree is built, each clock gate drives its whole gated net. Four of
+# them side by side on one channel rail dropped 14.8 mV, so they keep apart.
+set_placement_padding -masters [get_lib_cells $clock_gate_cells] \
+  -left $clock_gate_padding -right $clock_gate_padding
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # --------------------------------------------------------------------------
-# Repair and detailed placement
+# Scan chains
+# --------------------------------------------------------------------------
+
+source $flow_dir/scan_stitch.tcl
+
+# --------------------------------------------------------------------------
+# Electrical repair
+# --------------------------------------------------------------------------
+
+# scan_en is held at 0 by case analysis in the function SDC, and a net under
+# case analysis keeps its loads. The case is lifted for this repair alone, so
+# that scan_en gets its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# Timing repair
 # --------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes \
+  -max_utilization $max_utilization
+
+# --------------------------------------------------------------------------
+# Detailed placement
+# --------------------------------------------------------------------------
+
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 # --------------------------------------------------------------------------
@@ -36,9 +70,15 @@ check_placement -verbose
 # --------------------------------------------------------------------------
 
 estimate_parasitics -placement
+report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build_dir/2_place_paths.rpt
+
+set scan_enable [[ord::get_db_block] findNet scan_en]
+puts "scan_en drives [llength [$scan_enable getITerms]] pins directly"
 
 write_db  $build_dir/2_place.odb
 write_def $build_dir/2_place.def

@@ -86,6 +86,10 @@ set min_routing_layer    M2
 set max_routing_layer    M7
 set min_clock_layer      M4
 
+# M2 holds the cell pins and rails, so it keeps more of its tracks in reserve.
+set route_adjustment     0.25
+set route_adjustment_m2  0.5
+
 # --------------------------------------------------------------------------
 # Power grid
 # --------------------------------------------------------------------------
@@ -95,6 +99,14 @@ set strap_width        1.6
 set strap_spacing      1.0
 set m8_cut_pitch       0.114
 set stack_cut_pitch    0.114
+set m8_row_margin      4
+
+# Analysis at SS, with the macro powers of the locked limits.
+set supply_voltage     0.63
+set ir_drop_limit_pct  [env_or LEU_IR_LIMIT_PCT 2.0]
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+set macro_power_mw     {fakeram_256x128 1.575 fakeregfile_128x64 1.26 fakeram_256x64 0.945 link_phy 28.35}
 
 # --------------------------------------------------------------------------
 # Placement
@@ -102,3 +114,16 @@ set stack_cut_pitch    0.114
 
 set place_density      0.60
 set place_seed         1
+set setup_margin       0
+set setup_passes       20
+set max_utilization    60
+set clock_gate_cells   ICGx*
+set clock_gate_padding 4
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+set scan_clk_chains    16
+set scan_columns       4
+set scan_stripe_height 10.0

@@ -1,33 +1,41 @@
 # ==========================================================================
-# taps.tcl : PHY halo rows, stock taps and channel taps
+# taps.tcl : row cuts, stock taps and channel taps
 # ==========================================================================
 
 # --------------------------------------------------------------------------
-# Rows out of the PHY halo
+# Rows out of the PHY halo and the M8 bands
 # --------------------------------------------------------------------------
 
-set halo_box [$phy_blockage getBBox]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= [$halo_box yMax] || [$box yMax] <= [$halo_box yMin]} continue
-  if {[$box xMin] >= [$halo_box xMax] || [$box xMax] <= [$halo_box xMin]} continue
+proc cut_rows {lx ly ux uy} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $uy || [$box yMax] <= $ly} continue
+    if {[$box xMin] >= $ux || [$box xMax] <= $lx} continue
 
-  set row_site   [$row getSite]
-  set row_orient [$row getOrient]
-  set row_name   [$row getName]
-  set row_y      [$box yMin]
-  set left_sites  [expr {([$halo_box xMin] - [$box xMin]) / $site_width}]
-  set right_x     [expr {[$box xMin] + int(ceil(double([$halo_box xMax] - [$box xMin]) / $site_width)) * $site_width}]
-  set right_sites [expr {([$box xMax] - $right_x) / $site_width}]
-  odb::dbRow_destroy $row
-  if {$left_sites > 0} {
-    odb::dbRow_create $block ${row_name}_left $row_site [$box xMin] $row_y \
-      $row_orient HORIZONTAL $left_sites $site_width
+    set row_site   [$row getSite]
+    set row_orient [$row getOrient]
+    set row_name   [$row getName]
+    set row_y      [$box yMin]
+    set left_sites  [expr {max(0, ($lx - [$box xMin]) / $::site_width)}]
+    set right_x     [expr {[$box xMin] + int(ceil(double($ux - [$box xMin]) / $::site_width)) * $::site_width}]
+    set right_sites [expr {max(0, ([$box xMax] - $right_x) / $::site_width)}]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+      odb::dbRow_create $::block ${row_name}_left $row_site [$box xMin] $row_y \
+        $row_orient HORIZONTAL $left_sites $::site_width
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $::block ${row_name}_right $row_site $right_x $row_y \
+        $row_orient HORIZONTAL $right_sites $::site_width
+    }
   }
-  if {$right_sites > 0} {
-    odb::dbRow_create $block ${row_name}_right $row_site $right_x $row_y \
-      $row_orient HORIZONTAL $right_sites $site_width
-  }
+}
+
+set halo_box [$phy_blockage getBBox]
+cut_rows [$halo_box xMin] [$halo_box yMin] [$halo_box xMax] [$halo_box yMax]
+foreach band $m8_bands {
+  lassign $band strap_y band_low band_high
+  cut_rows $core_lx $band_low $core_ux $band_high
 }
 
 # --------------------------------------------------------------------------

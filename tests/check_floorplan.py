@@ -6,10 +6,13 @@
 
 Usage: check_floorplan.py [--require-chains] [--settings FILE] [--lef FILE]... DEF
 
-Exits 1 on any miss and 2 when an input cannot be read. The bad case
-tests/cases/floorplan_bad/2_place.def must fail:
+Exits 1 on any miss and 2 when an input cannot be read. With --require-chains
+every scan flop must lie on exactly one chain from scan_in[i] to scan_out[i],
+traced through SI and QN, and each chain must keep to one clock. The bad cases
+under tests/cases/ must fail:
 
     python3 tests/check_floorplan.py tests/cases/floorplan_bad/2_place.def
+    python3 tests/check_floorplan.py --require-chains tests/cases/chain_bad/2_place.def
 """
 
 import argparse
@@ -36,6 +39,9 @@ PIN_SIDES = [
 ]
 
 CLOCK_PATH_CELLS = ("BUF", "INV", "CKINV", "HB", "ICG")
+BUFFER_CELLS = ("BUF", "INV", "HB")
+SCAN_CHAINS = 17
+HCLK_CHAIN = 16
 
 
 class InputError(Exception):
@@ -321,8 +327,91 @@ def check_scan(layout, macros, require_chains, misses):
             misses.append("no scan chain is stitched")
         else:
             print("chains: not stitched yet, the clock domain check waits for stitching")
-    elif stitched < len(scan):
+        return
+    if stitched < len(scan):
         misses.append(f"{len(scan) - stitched} scan flops have SI open")
+    if require_chains:
+        check_chains(layout, macros, scan, domain, misses)
+
+
+def check_chains(layout, macros, scan, domain, misses):
+    components = layout["components"]
+    members = layout["nets"]
+    net_of = {}
+    for net, terms in members.items():
+        for term in terms:
+            net_of[term] = net
+
+    def reached(net):
+        """Scan inputs and output ports that a net reaches through buffers."""
+        inputs, ports, pending, seen = [], [], [net], set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in members.get(net, []):
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        ports.append(pin)
+                    continue
+                master = components.get(instance, ("",))[0]
+                if master.startswith("SDFH") and pin == "SI":
+                    inputs.append(instance)
+                elif master.startswith(BUFFER_CELLS):
+                    direction = macros.get(master, {}).get("pins", {}).get(pin)
+                    if direction == "INPUT":
+                        outputs = [name for name, kind in macros[master]["pins"].items() if kind == "OUTPUT"]
+                        pending.extend(net_of[(instance, name)] for name in outputs
+                                       if (instance, name) in net_of)
+        return inputs, ports
+
+    chains = sorted(int(re.search(r"\[(\d+)\]", name).group(1))
+                    for name in layout["pins"] if name.startswith("scan_in["))
+    if len(chains) != SCAN_CHAINS:
+        misses.append(f"{len(chains)} scan inputs in the ports, not {SCAN_CHAINS}")
+
+    chain_of = {}
+    for chain in chains:
+        start = net_of.get(("PIN", f"scan_in[{chain}]"))
+        if start is None:
+            misses.append(f"chain {chain}: port scan_in[{chain}] drives no net")
+            continue
+        flops, net, ending = [], start, None
+        while True:
+            inputs, ports = reached(net)
+            if len(inputs) > 1:
+                misses.append(f"chain {chain}: forks after {flops[-1] if flops else 'scan_in'} "
+                              f"into {len(inputs)} scan inputs")
+                break
+            if not inputs:
+                ending = ports
+                break
+            flop = inputs[0]
+            if flop in chain_of:
+                misses.append(f"chain {chain}: {flop} is already on chain {chain_of[flop]}")
+                break
+            chain_of[flop] = chain
+            flops.append(flop)
+            if ports:
+                misses.append(f"chain {chain}: reaches {ports[0]} before its last flop")
+            net = net_of.get((flop, "QN"))
+            if net is None:
+                misses.append(f"chain {chain}: {flop} has no QN net")
+                break
+        if ending is not None and ending != [f"scan_out[{chain}]"]:
+            where = ", ".join(ending) if ending else "no scan output"
+            misses.append(f"chain {chain}: ends after {flops[-1] if flops else 'scan_in'} at {where}")
+        domains = sorted({str(domain(flop)) for flop in flops})
+        wanted = "hclk" if chain == HCLK_CHAIN else "clk"
+        if domains != [wanted]:
+            misses.append(f"chain {chain}: clocks {', '.join(domains) or 'none'}, not {wanted} alone")
+        print(f"chain {chain:2d}: {len(flops):4d} flops on {', '.join(domains) or 'no clock'}")
+
+    lost = [name for name in scan if name not in chain_of]
+    if lost:
+        misses.append(f"{len(lost)} scan flops are on no chain from scan_in to scan_out, first {lost[0]}")
+    print(f"scan flops on chains: {len(chain_of)} of {len(scan)}")
 
 
 # --------------------------------------------------------------------------
