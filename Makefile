@@ -17,9 +17,9 @@ SHIFT_SDC := constraints/leu_tile.shift.sdc
 PHY_LEF   := views/link_phy.lef
 PHY_SS    := views/link_phy_ss.lib
 
-.PHONY: all synth counts floorplan place
+.PHONY: all synth counts floorplan place groute ir pictures
 
-all: place
+all: groute
 
 # A stamp holds the md5 sums of a stage's inputs and is rewritten only when
 # they change, so a stage is redone for new content and never for a new date.
@@ -63,11 +63,27 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.md5
 
 place: $(PNR_DIR)/2_place.odb
 
-$(PNR_DIR)/place.md5: $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl
+$(PNR_DIR)/place.md5: $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
 	$(stamp)
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.md5
 	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/2_place.log flow/place.tcl
+
+groute: $(PNR_DIR)/3_groute.odb
+
+$(PNR_DIR)/groute.md5: $(PNR_DIR)/2_place.odb flow/settings.tcl flow/groute.tcl
+	$(stamp)
+
+$(PNR_DIR)/3_groute.odb: $(PNR_DIR)/groute.md5
+	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/3_groute.log flow/groute.tcl
+
+ir: $(PNR_DIR)/2_place.odb
+	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/ir_drop.log flow/ir_drop.tcl
+
+pictures: $(PNR_DIR)/3_groute.odb
+	LEU_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/pictures.tcl
+	python3 flow/congestion_map.py $(PNR_DIR)/3_groute.guide $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(PNR_DIR)/3_groute_congestion.png --window spine 0 145 368.064 207 --window link_band 0 0 368.064 72
 
 # ============================================================================
 # Checks
