@@ -15,4 +15,6 @@ Run     Commit      Stage        WNS (ps)   TNS (ns)     Hold (ps)  Overflow  DR
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 r01     132fb7f     synthesis    +9 (est.)                                           49,725 cells
 r02     b7851fd     placement    -215.8     -37.80                                   54.97% utilization
+r03     9f2781b     placement    +36.3      0                                        56.00% utilization
+r03     9f2781b     glob. route  -6.4       -0.007                  6,005            46,877 cells
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================

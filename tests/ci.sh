@@ -44,7 +44,9 @@ step "synthesis"  make synth
 step "floorplan"  make floorplan
 step "placement"  make place
 step "early sign-off on the placed DEF" signoff_step build/ci/early --early build/pnr/2_place.def
-step "floorplan and scan targets" python3 tests/check_floorplan.py build/pnr/2_place.def
+step "global route"  make groute
+step "IR drop at placement" make ir
+step "floorplan and scan targets" python3 tests/check_floorplan.py --require-chains build/pnr/2_place.def
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
