@@ -39,16 +39,16 @@ R1    The receive pointer advanced on every word and  High    Import address {pa
       import address read a word of the wrong design          top bit XORed with the design-cycle parity
       cycle, and a reset of one tile shifted every            (spec 6.2, 6.3).
       later word.
-R2    The rule "nearest 80,000 cells" could give 18   High    ``LANES`` is 10 to 16, below 10 only above      First synthesis run record,
+R2    The rule "nearest 80,000 cells" could give 18   High    ``LANES`` is 10 to 16, below 10 only above      Run record r01,
       or 20 lanes, which need 72 or 80 bits for four          about 110,000 cells. The throughput check is    ``+test=random``,
       steps in a 64-bit transmit word. The                    at least ``LANES`` a cycle (plan 2.2, 11).      ``+test=workload``
       throughput check, fixed at 16, failed every
       count below 16.
-R3    Eight pods with 13 to 14 um channels were       High    Channel fixed at 12 um with taps placed by      First placement run record,
+R3    Eight pods with 13 to 14 um channels were       High    Channel fixed at 12 um with taps placed by      Run records r02 and r03,
       371.5 to 379.5 um wide, more than the 366 um            script. The outline is derived from the pods    ``tests/check_floorplan.py``
       core that 56% at 1.25:1 gave, and the band              and bands (about 368 x 295 um) and utilization
       stack took its whole height.                            is reported against 56% (plan 4).
-R4    The sequencer SRAM and five banks at the spine  High    Memories and merge moved to the centre of the   First placement run record
+R4    The sequencer SRAM and five banks at the spine  High    Memories and merge moved to the centre of the   Run records r02 and r03
       centre (at least 58.5 um wide) covered the              link band, the PHY to about x = 40 to 130 um,   (density, bank read and
       channel mouths of lanes 3, 4, 11 and 12. The            and a write register stage added (write at      write-back slack),
       rows left there needed about 96% density,               edge 8, seen from step s+6) (plan 3, 4).        ``+test=loop``
@@ -66,7 +66,7 @@ R6    ``rst_n`` reached synchronously reset logic     High    Both resets pass t
       was accepted while the load unit reset,                 is 4 cycles (plan 7, spec 11).
       ``tx_valid`` stayed high and a bank write
       landed with cleared data.
-R7    The cell ceiling of 160,000 admits a            Med.    None to the limit, which covers the spread of   First synthesis run record
+R7    The cell ceiling of 160,000 admits a            Med.    None to the limit, which covers the spread of   Run record r01
       120,000-cell netlist, which the build machine           synthesis settings. The sizing rule lowers
       cannot sign off in one level (about 110,000             ``LANES`` above about 110,000 cells (plan
       cells).                                                 2.2).
