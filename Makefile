@@ -96,3 +96,9 @@ bench:
 
 ci:
 	tests/ci.sh
+
+# Four-state power-up reset
+.PHONY: reset-x
+
+reset-x:
+	SIM="$(SIM)" tests/reset_x.sh

@@ -27,9 +27,10 @@ READ_EDGE = 3
 TRACE_CYCLE = 7
 WRITE_EDGE = 8
 
-# Cycles around a reset whose outputs and bank writes are not predicted
-RESET_BEFORE = 1
-RESET_AFTER = 4
+# A change of rst_n sampled at edge a reaches the port flops at edge a + 2
+# and the rest of the main domain at edge a + 3.
+RESET_PORTS = 2
+RESET_STATE = 3
 RESET_RELEASE = 4
 
 
@@ -137,7 +138,6 @@ class Timeline:
         self.trace = {}
         self.transmit = {}
         self.ready = [None] * length
-        self.dont_care = []
         self.register_values = {}
         self.import_reads = 0
         self.import_checked = 0
@@ -292,8 +292,7 @@ class LeuTile:
         if address == POSITION:
             value = (self.counter | self.parity << 8 | self.receive_index << 16
                      | self.receive_parity << 24)
-            mask = 0xFFFFFFFF if self.state == RUNNING else 0xFFFFFF00
-            return value, mask
+            return value, 0xFFFFFFFF
         if address == CYCLES:
             return self.cycles, 0xFFFFFFFF
         if address == IDENT:
@@ -368,34 +367,36 @@ class LeuTile:
         transmit_out = {}
         transmit_word = [0, 0]
 
-        uncertain_writes = set()
         reset_until = -1
         load_index = 0
 
+        # ports held low from edge a + 2 up to the cycle before release acts
+        ports_low = set()
+        reset_at_state = {}
         for start, cycles in resets.items():
-            for edge in range(start - RESET_BEFORE, start + RESET_AFTER + 1):
-                uncertain_writes.add(edge)
-            timeline.dont_care.append((start - RESET_BEFORE, RESET_AFTER + RESET_BEFORE + 1))
+            ports_low.update(range(start + RESET_PORTS, start + cycles + RESET_PORTS))
+            reset_at_state[start + RESET_STATE] = (start, cycles)
             for edge in receive:
                 if start - 4 <= edge <= start + cycles + RESET_RELEASE:
                     raise ModelError("received word at %d too close to a reset" % edge)
 
         for edge in range(length):
-            # reset takes the main domain
-            if edge in resets:
-                for when in [w for w in trace_out if w >= edge - RESET_BEFORE]:
+            # Outputs from edge a + 2 on are dropped, and so are bank writes
+            # from edge a + 3 on. Steps issued before the reset reached the
+            # sequencer die in the pipeline.
+            if edge in reset_at_state:
+                start, cycles = reset_at_state[edge]
+                for when in [w for w in trace_out if w >= start + RESET_PORTS]:
                     del trace_out[when]
-                for when in [w for w in transmit_out if w >= edge - RESET_BEFORE]:
+                for when in [w for w in transmit_out if w >= start + RESET_PORTS]:
                     del transmit_out[when]
-                for when in list(pending_writes):
-                    if when > edge + RESET_AFTER:
-                        del pending_writes[when]
+                for when in [w for w in pending_writes if w >= edge]:
+                    del pending_writes[when]
                 pending_reads.clear()
                 if any(pending_imports.values()):
-                    raise ModelError("import write pending at reset %d" % edge)
+                    raise ModelError("import write pending at reset %d" % start)
                 self.reset_main()
-                reset_until = edge + resets[edge] + RESET_RELEASE
-                timeline.dont_care.append((edge, resets[edge] + RESET_RELEASE + 1))
+                reset_until = start + cycles + RESET_PORTS
 
             # bank reads
             for step in pending_reads.pop(edge, []):
@@ -428,7 +429,7 @@ class LeuTile:
                 data, known = self.banks[bank][address]
                 data &= ~(1 << bit)
                 known &= ~(1 << bit)
-                if result is not None and edge not in uncertain_writes:
+                if result is not None:
                     data |= result << bit
                     known |= 1 << bit
                 self.banks[bank][address] = (data, known)
@@ -504,12 +505,14 @@ class LeuTile:
             # load port
             ready_before = edge > 0 and timeline.ready[edge - 1]
             if load_index < len(loads) and loads[load_index][0] <= edge and ready_before:
+                if any(start < edge < start + RESET_STATE for start in resets):
+                    raise ModelError("load beat at %d lost in a reset" % edge)
                 self.load_beat(loads[load_index][1])
                 timeline.load_edges.append(edge)
                 load_index += 1
 
             ready = self.state == STOPPED and start_edge != edge + 1
-            timeline.ready[edge] = int(ready) if edge > reset_until else 0
+            timeline.ready[edge] = 0 if edge in ports_low else int(ready)
 
         if load_index < len(loads):
             raise ModelError("load beats left at the end of the timeline")

@@ -35,6 +35,7 @@ OP_GAPS = 0x08
 OP_RESET = 0x09
 OP_PROCEDURE = 0x0A
 OP_LOAD_LANE_WORD = 0x0C
+OP_SWEEP_SELECTS = 0x0D
 OP_TIMELINE = 0x10
 OP_SYNC = 0x11
 OP_RECEIVE = 0x12
@@ -44,7 +45,6 @@ OP_TRANSMIT = 0x15
 OP_READY = 0x16
 OP_REG_OP = 0x17
 OP_RESET_MAIN = 0x18
-OP_DONT_CARE = 0x19
 OP_TIMELINE_LOAD = 0x1A
 OP_RUN_WINDOW = 0x1B
 OP_TIMELINE_END = 0x1F
@@ -63,6 +63,11 @@ PROC_MAIN_RESET_READ = 1
 PROC_MAIN_RESET_WRITE = 2
 PROC_HOST_RESET_WRITE = 3
 PROC_MAIN_RESET_AFTER_START = 4
+PROC_HOST_RESET_HELD = 5
+PROC_START_AGAINST_LOAD = 6
+
+# The bench's own packet for the start against a load, bank 3 words 124 to 127
+AGAINST_LOAD_WORDS = [0x0123456789ABCDEF ^ k << 60 for k in range(1, 5)]
 
 # Reset operation bits
 RESET_MAIN = 1
@@ -96,6 +101,7 @@ class CaseFile:
         self.rng = random.Random(seed)
         self.tile = m.LeuTile()
         self.records = []
+        self.lane_loads = 0
 
     # -- records ---------------------------------------------------------
 
@@ -155,6 +161,13 @@ class CaseFile:
                 self.record_wide(OP_LOAD_LANE_WORD, word)
             else:
                 self.record(OP_LOAD, 0, 0, word)
+
+    def sweep_selects(self, block):
+        for lane in range(m.LANES):
+            words = [sweep_select(lane, 256 * block + step) for step in range(256)]
+            for beat in m.packet(m.TARGET_SELECT, lane, 0, words):
+                self.tile.load_beat(beat)
+        self.record(OP_SWEEP_SELECTS, block)
 
     def load_beats(self, beats):
         for beat in beats:
@@ -263,8 +276,6 @@ class CaseFile:
                 self.record(OP_REG_OP, edge, 0, flags << 56 | address << 44)
         for edge, beat in loads:
             self.record(OP_TIMELINE_LOAD, edge, 0, beat)
-        for start, count in result.dont_care:
-            self.record(OP_DONT_CARE, max(start, 0), count)
         for cycle in sorted(result.trace):
             value, mask = result.trace[cycle]
             self.record(OP_TRACE, cycle, mask, value)
@@ -370,10 +381,14 @@ def pass_through(select_value, complement=False, bank=0, bit=0, write=False):
 
 
 def load_lanes(case, terms, selects):
-    """terms[lane][step], selects[lane][step]."""
+    """terms[lane][step], selects[lane][step]. Half of the lanes take their
+    select words first, the other half from one call to the next, so that
+    a write that reaches the wrong SRAM of a lane is left standing."""
     for lane in range(m.LANES):
-        case.load(m.TARGET_TERM, lane, 0, terms[lane])
-        case.load(m.TARGET_SELECT, lane, 0, selects[lane])
+        packets = [(m.TARGET_TERM, terms[lane]), (m.TARGET_SELECT, selects[lane])]
+        for target, words in packets[::-1] if (lane + case.lane_loads) % 2 else packets:
+            case.load(target, lane, 0, words)
+    case.lane_loads += 1
 
 
 def load_bank_words(case, bank, start, count):
@@ -407,6 +422,47 @@ def random_lane_word(rng, import_bits=True, write_probability=0.7):
     select = m.select_word(selects, enables, rng.randrange(4), rng.randrange(64),
                            rng.random() < write_probability)
     return m.term_word(terms), select
+
+
+# Crossbar sweep: every operand slot of every lane reads every select value
+# from 0 to 319 once, 20 values apart between lanes, then 24 values from 320
+# to 511. The bench builds the same select words for OP_SWEEP_SELECTS.
+SWEEP_STEPS = 8 * 320 + 8 * 24
+SWEEP_BLOCKS = -(-SWEEP_STEPS // 256)
+
+
+def sweep_select(lane, t):
+    t %= SWEEP_STEPS
+    if t < 8 * 320:
+        operand, value = t // 320, (t % 320 + 20 * lane) % 320
+    else:
+        operand, index = divmod(t - 8 * 320, 24)
+        code, low = divmod(index, 8)
+        value = 320 + 64 * code + 8 * ((low + lane) % 8) + (low + 3 * lane) % 8
+    selects = [511] * 8
+    selects[operand] = value
+    return m.select_word(selects, 1 << operand)
+
+
+def mixed_word(rng):
+    """A random word whose every byte holds both a 0 and a 1."""
+    while True:
+        word = rng.getrandbits(64)
+        if all(0 < (word >> (8 * k) & 0xFF) < 0xFF for k in range(8)):
+            return word
+
+
+def round_robin(players):
+    """Pairings of a round-robin, each player once a round."""
+    rounds = []
+    others = list(range(players - 1))
+    for q in range(players - 1):
+        pairs = [(q, players - 1)]
+        for i in range(1, players // 2):
+            a, b = others[(q + i) % (players - 1)], others[(q - i) % (players - 1)]
+            pairs.append((min(a, b), max(a, b)))
+        rounds.append(pairs)
+    return rounds
 
 
 # ----------------------------------------------------------------------------
@@ -502,7 +558,83 @@ def case_directed():
         case.write_register(address, 0xFFFFFFFF if address else 0)
         case.read_register(address)
     case.read_register(m.STATUS)
+
+    lane_collisions(case)
+    crossbar_sweep(case)
     return case
+
+
+def lane_collisions(case):
+    """Every pair of lanes on one bank bit, the lower lane 1 and the higher 0."""
+    case.message("lane pairs on one bank bit")
+    steps = 40
+    rounds = round_robin(m.LANES)
+    for q in range(len(rounds)):
+        case.load(m.TARGET_BANK, q % 4, 100 + q, [m.MASK64])
+    terms = [[0] * steps for _ in range(m.LANES)]
+    selects = [[0] * steps for _ in range(m.LANES)]
+    for lane in range(m.LANES):
+        for s in range(steps):
+            terms[lane][s], selects[lane][s] = pass_through(511)
+    sequence = [m.step_word([0] * 5, [127] * 4) for _ in range(steps)]
+    for q, pairs in enumerate(rounds):
+        bank = q % 4
+        writes = [127] * 4
+        writes[bank] = 100 + q
+        sequence[q] = m.step_word([0] * 5, writes)
+        # an enabled term with no literal gives 1, no enabled term 0
+        for n, (low, high) in enumerate(pairs):
+            terms[low][q] = terms[high][q] = 0
+            selects[low][q] = m.select_word([511] * 8, 1, bank, 8 * n, True)
+            selects[high][q] = m.select_word([511] * 8, 0, bank, 8 * n, True)
+            assert m.evaluate_lane(terms[low][q], selects[low][q], [0] * 8) == 1
+        # read back well after the write-back
+        reads = [0] * 5
+        reads[bank] = 100 + q
+        sequence[16 + q] = m.step_word(reads, [127] * 4, trace=True)
+        for lane in range(m.LANES):
+            terms[lane][16 + q], selects[lane][16 + q] = pass_through(64 * bank + 8 * (lane % 8))
+    case.load(m.TARGET_SEQUENCER, 0, 0, sequence)
+    load_lanes(case, terms, selects)
+    case.set_steps(steps)
+    case.start()
+    case.run(5)
+    for q in range(len(rounds)):
+        assert case.tile.banks[q % 4][100 + q][0] & 0x0101010101010101 == 0, q
+
+
+def crossbar_sweep(case):
+    """Each operand slot at each select value, over banks of known words."""
+    case.message("crossbar sweep")
+    rng = case.rng
+    words = [mixed_word(rng) for _ in range(5)]
+    for bank in range(4):
+        case.load(m.TARGET_BANK, bank, 0, [words[bank], words[bank] ^ m.MASK64])
+
+    # Import words 0 and 64 hold the fifth word and 1 and 65 its complement,
+    # so a read address of 0 or 1 gives the same word at either parity.
+    case.set_steps(256)
+    case.write_register(m.CONTROL, m.LINK_CLEAR)
+    receive = {}
+    for index in range(66):
+        if index % 64 < 2:
+            word = words[4] ^ (m.MASK64 if index % 64 else 0)
+        else:
+            word = rng.getrandbits(64)
+        receive[4 + index] = word
+    case.timeline(80, receive=receive)
+
+    lane_word = m.term_word([(1 << j, 0) for j in range(8)])
+    for lane in range(m.LANES):
+        case.load(m.TARGET_TERM, lane, 0, [lane_word] * 256)
+    for block in range(SWEEP_BLOCKS):
+        case.sweep_selects(block)
+        for address in (0, 1):
+            case.load(m.TARGET_SEQUENCER, 0, 0, [m.step_word([address] * 5, [0] * 4)] * 256)
+            case.start()
+            result = case.run(1)
+            assert len(result.transmit) == 64 and all(
+                mask == m.MASK64 for _, mask in result.transmit.values()), block
 
 
 def case_loop():
@@ -668,6 +800,15 @@ def case_order():
     case.run(11)
     case.check_registers()
 
+    case.message("start against a load in every cycle")
+    case.procedure(PROC_START_AGAINST_LOAD)
+    for beat in m.packet(m.TARGET_BANK, 3, 124, AGAINST_LOAD_WORDS):
+        case.tile.load_beat(beat)
+    case.tile.write_register(m.CONTROL, m.START)
+    case.tile.write_register(m.CONTROL, m.STOP)
+    case.read_register(m.STATUS)
+    case.read_register(m.CYCLES)
+
     case.message("stop followed at once by a load")
     case.start()
     cycles = 11
@@ -749,7 +890,7 @@ def case_reset():
     beats = m.packet(m.TARGET_BANK, 1, 2, [case.rng.getrandbits(64)])
     loads = [(reset_edge + MAIN_RESET_CYCLES, beat) for beat in beats]
     case.run(8, partner=(7, 2), resets={reset_edge: MAIN_RESET_CYCLES}, loads=loads,
-             host_reset_reads=(reset_edge + 1,))
+             host_reset_reads=(reset_edge + m.RESET_STATE,))
     case.check_registers()
 
     case.message("run after the resets")
@@ -758,7 +899,42 @@ def case_reset():
     case.start()
     case.run(8, partner=(1, 0))
     case.check_registers()
+
+    last_bank_writes(case)
     return case
+
+
+def last_bank_writes(case):
+    """Lane 0 sets bit s of bank 0 word 40 in step s, and rst_n cuts the run
+    short. The next run reads the word before its own first write lands."""
+    case.message("no bank write once rst_n acts")
+    steps = 32
+    case.load(m.TARGET_BANK, 0, 40, [0])
+    case.load(m.TARGET_SEQUENCER, 0, 0,
+              [m.step_word([40, 0, 0, 0, 0], [40, 0, 0, 0], trace=s < 2) for s in range(steps)])
+    terms = [[0] * steps for _ in range(m.LANES)]
+    selects = [[0] * steps for _ in range(m.LANES)]
+    for s in range(steps):
+        terms[0][s] = 0
+        selects[0][s] = m.select_word([511] * 8, 1, 0, s, True)
+        for lane in range(1, m.LANES):
+            if s < 2:
+                terms[lane][s], selects[lane][s] = pass_through(15 * s + lane - 1)
+            else:
+                terms[lane][s], selects[lane][s] = pass_through(511)
+    load_lanes(case, terms, selects)
+    case.set_steps(steps)
+    case.start()
+
+    # step 12 is issued at edge 15 and would write at edge 23, the first at
+    # which the main domain is in reset
+    reset_edge = 20
+    case.run(6, resets={reset_edge: MAIN_RESET_CYCLES})
+    assert case.tile.banks[0][40] == (0xFFF, m.MASK64), hex(case.tile.banks[0][40][0])
+    case.set_steps(steps)
+    case.start()
+    case.run(6)
+    case.check_registers()
 
 
 def case_crossing():
@@ -775,6 +951,8 @@ def case_crossing():
     case.tile.reset_main()
     case.message("hrst_n in each cycle of a write")
     case.procedure(PROC_HOST_RESET_WRITE)
+    case.message("hrst_n under a held request")
+    case.procedure(PROC_HOST_RESET_HELD)
     case.message("rst_n after an acknowledged start")
     case.procedure(PROC_MAIN_RESET_AFTER_START)
     case.tile.reset_main()

@@ -31,6 +31,7 @@ module leu_tile_tb;
   localparam logic [7:0] OP_RESET          = 8'h09;
   localparam logic [7:0] OP_PROCEDURE      = 8'h0A;
   localparam logic [7:0] OP_LOAD_LANE_WORD = 8'h0C;
+  localparam logic [7:0] OP_SWEEP_SELECTS  = 8'h0D;
   localparam logic [7:0] OP_TIMELINE       = 8'h10;
   localparam logic [7:0] OP_SYNC           = 8'h11;
   localparam logic [7:0] OP_RECEIVE        = 8'h12;
@@ -40,7 +41,6 @@ module leu_tile_tb;
   localparam logic [7:0] OP_READY          = 8'h16;
   localparam logic [7:0] OP_REG_OP         = 8'h17;
   localparam logic [7:0] OP_RESET_MAIN     = 8'h18;
-  localparam logic [7:0] OP_DONT_CARE      = 8'h19;
   localparam logic [7:0] OP_TIMELINE_LOAD  = 8'h1A;
   localparam logic [7:0] OP_RUN_WINDOW     = 8'h1B;
   localparam logic [7:0] OP_TIMELINE_END   = 8'h1F;
@@ -184,6 +184,49 @@ module leu_tile_tb;
   end
 
   // ==========================================================================
+  // Reset monitors
+  // ==========================================================================
+
+  // reg_ack falls at edge a + 2 of hclk, like the main domain's ports.
+  localparam int ACK_RESET_EDGE = 2;
+
+  // rst_n and hrst_n at the last four edges of their clocks, newest in bit
+  // 0. Both are driven at falling edges only.
+  logic [3:0] rst_n_seen = '1;
+  logic [3:0] hrst_n_seen = '1;
+  int reset_checks = 0;
+
+  always @(posedge clk)
+    rst_n_seen <= {rst_n_seen[2:0], rst_n};
+
+  always @(posedge hclk)
+    hrst_n_seen <= {hrst_n_seen[2:0], hrst_n};
+
+  // A reset sampled at edge a holds the ports low after edge a + 2. The PHY
+  // shows the tile's tx_valid a cycle late.
+  always @(negedge clk) begin
+    if (!rst_n_seen[2]) begin
+      reset_checks++;
+      if (ld_ready)
+        mismatch("ld_ready high while rst_n acts");
+      if (trace_valid)
+        mismatch("trace_valid high while rst_n acts");
+    end
+    if (!rst_n_seen[3] && link_phy_pkg::tx_valid_seen)
+      mismatch("tx_valid high while rst_n acts");
+    if (rst_n_seen[2] && !rst_n_seen[3] && !ld_ready)
+      mismatch("ld_ready low in the first cycle after rst_n ends");
+  end
+
+  always @(negedge hclk) begin
+    if (!hrst_n_seen[ACK_RESET_EDGE]) begin
+      reset_checks++;
+      if (reg_ack)
+        mismatch("reg_ack high while hrst_n acts");
+    end
+  end
+
+  // ==========================================================================
   // Host port
   // ==========================================================================
 
@@ -248,6 +291,8 @@ module leu_tile_tb;
     reg_wdata = $urandom;
     host_rdata = value;
 
+    // reg_ack is still high after the edge that samples reg_req low, and
+    // falls at the next
     count = 0;
     while (reg_ack) begin
       @(negedge hclk);
@@ -257,6 +302,9 @@ module leu_tile_tb;
         return;
       end
     end
+    handshake_checks++;
+    if (count != 2)
+      mismatch($sformatf("reg_ack fell %0d hclk edges after reg_req", count));
     @(negedge hclk);
   endtask
 
@@ -279,9 +327,11 @@ module leu_tile_tb;
       abort("register write not acknowledged");
   endtask
 
+  // Reads drop reg_req at the falling edge at which reg_ack is first seen,
+  // and writes one cycle later.
   task automatic register_read(input logic [3:0] address, output logic [31:0] value);
     host_claim();
-    host_access(1'b0, address, '0, 1'b0, 1'b1, 12);
+    host_access(1'b0, address, '0, 1'b0, 1'b1, 12, 0);
     host_busy = 1'b0;
     if (!host_acked)
       abort("register read not acknowledged");
@@ -383,6 +433,47 @@ module leu_tile_tb;
   endtask
 
   // ==========================================================================
+  // Crossbar sweep
+  // ==========================================================================
+
+  // Step t of the sweep reads one operand slot of each lane at one select
+  // value, as model/make_cases.py lays it out.
+  localparam int SWEEP_STEPS = 8 * 320 + 8 * 24;
+
+  function automatic logic [127:0] sweep_select(int lane, int t);
+    logic [127:0] word;
+    int operand;
+    int value;
+    int index;
+    t = t % SWEEP_STEPS;
+    if (t < 8 * 320) begin
+      operand = t / 320;
+      value = (t % 320 + 20 * lane) % 320;
+    end else begin
+      operand = (t - 8 * 320) / 24;
+      index = (t - 8 * 320) % 24;
+      value = 320 + 64 * (index / 8) + 8 * ((index % 8 + lane) % 8) + (index % 8 + 3 * lane) % 8;
+    end
+    word = '0;
+    for (int k = 0; k < 8; k++)
+      word[9*k +: 9] = k == operand ? 9'(value) : 9'd511;
+    word[72 + operand] = 1'b1;
+    return word;
+  endfunction
+
+  task automatic send_sweep_selects(int block);
+    logic [127:0] word;
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_beat({24'h0, 8'hFF, 8'h0, 8'h0, 4'h0, 4'(lane), 8'h02});
+      for (int step = 0; step < 256; step++) begin
+        word = sweep_select(lane, 256 * block + step);
+        send_beat(word[63:0]);
+        send_beat(word[127:64]);
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -416,10 +507,10 @@ module leu_tile_tb;
   // release. Holds the host port while it runs.
   task automatic host_reset_then_read(input bit read, input logic [3:0] address,
                                       input logic [31:0] expected, input logic [31:0] mask);
+    @(negedge hclk);
     hrst_n = 1'b0;
     reg_req = 1'b0;
-    repeat (RESET_CYCLES) @(posedge hclk);
-    @(negedge hclk);
+    repeat (RESET_CYCLES) @(negedge hclk);
     hrst_n = 1'b1;
     if (read) begin
       host_access(1'b0, address, '0, 1'b1, 1'b1, 12);
@@ -505,7 +596,6 @@ module leu_tile_tb;
   logic [63:0]     transmit_value [MAX_CYCLES];
   logic [63:0]     transmit_mask  [MAX_CYCLES];
   logic [1:0]      ready_at       [MAX_CYCLES];
-  bit              dont_care      [MAX_CYCLES];
   bit              reset_at       [MAX_CYCLES];
 
   int              operation_count;
@@ -531,7 +621,6 @@ module leu_tile_tb;
 
     host_claim();
     if (flags[1]) begin
-      @(negedge hclk);
       host_reset_then_read(1'b1, address, value, mask);
     end else if (flags[0]) begin
       host_access(1'b1, address, value, 1'b0, 1'b1, 12);
@@ -555,27 +644,25 @@ module leu_tile_tb;
   endtask
 
   task automatic check_cycle(int cycle);
-    if (!dont_care[cycle]) begin
-      if (trace_at[cycle]) begin
-        trace_checks++;
-        if (!trace_valid)
-          mismatch($sformatf("no trace in timeline cycle %0d", cycle));
-        else if (((trace_result ^ trace_value[cycle]) & trace_mask[cycle]) != '0)
-          mismatch($sformatf("trace %h in timeline cycle %0d, expected %h (mask %h)",
-                             trace_result, cycle, trace_value[cycle], trace_mask[cycle]));
-      end else if (trace_valid) begin
-        mismatch($sformatf("unexpected trace %h in timeline cycle %0d", trace_result, cycle));
-      end
-      if (ready_at[cycle] != 2'd2) begin
-        ready_checks++;
-        if (ld_ready != ready_at[cycle][0])
-          mismatch($sformatf("ld_ready %b in timeline cycle %0d, expected %b",
-                             ld_ready, cycle, ready_at[cycle][0]));
-      end
+    if (trace_at[cycle]) begin
+      trace_checks++;
+      if (!trace_valid)
+        mismatch($sformatf("no trace in timeline cycle %0d", cycle));
+      else if (((trace_result ^ trace_value[cycle]) & trace_mask[cycle]) != '0)
+        mismatch($sformatf("trace %h in timeline cycle %0d, expected %h (mask %h)",
+                           trace_result, cycle, trace_value[cycle], trace_mask[cycle]));
+    end else if (trace_valid) begin
+      mismatch($sformatf("unexpected trace %h in timeline cycle %0d", trace_result, cycle));
+    end
+    if (ready_at[cycle] != 2'd2) begin
+      ready_checks++;
+      if (ld_ready != ready_at[cycle][0])
+        mismatch($sformatf("ld_ready %b in timeline cycle %0d, expected %b",
+                           ld_ready, cycle, ready_at[cycle][0]));
     end
 
     // the PHY shows at this edge what the tile drove in the cycle before
-    if (cycle > 0 && !dont_care[cycle - 1]) begin
+    if (cycle > 0) begin
       if (transmit_at[cycle - 1]) begin
         transmit_checks++;
         if (!link_phy_pkg::tx_valid_seen)
@@ -614,7 +701,6 @@ module leu_tile_tb;
       trace_at[c] = 1'b0;
       transmit_at[c] = 1'b0;
       ready_at[c] = 2'd2;
-      dont_care[c] = 1'b0;
       reset_at[c] = 1'b0;
     end
     operation_count = 0;
@@ -659,9 +745,6 @@ module leu_tile_tb;
           ready_value = field_b(index)[1:0];
           ready_from = a;
         end
-        OP_DONT_CARE:
-          for (int c = a; c < a + int'(field_b(index)) && c < MAX_CYCLES; c++)
-            dont_care[c] = 1'b1;
         OP_RESET_MAIN:
           for (int c = a; c < a + int'(field_b(index)); c++)
             reset_at[c] = 1'b1;
@@ -951,6 +1034,152 @@ module leu_tile_tb;
       mismatch("ld_ready low after rst_n that followed a start");
   endtask
 
+  // hrst_n while reg_ack is high and the host holds reg_req, which must make
+  // a new access once the reset ends.
+  task automatic host_reset_held_request();
+    int count;
+    for (int offset = 0; offset < 3; offset++) begin
+      host_claim();
+      @(negedge hclk);
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = 4'd5;
+      count = 0;
+      while (!reg_ack) begin
+        @(negedge hclk);
+        if (++count > 12)
+          abort("read of IDENT not acknowledged");
+      end
+      repeat (offset) @(negedge hclk);
+
+      hrst_n = 1'b0;
+      repeat (RESET_CYCLES) @(negedge hclk);
+      hrst_n = 1'b1;
+
+      count = 0;
+      while (!reg_ack && count <= 16) begin
+        @(negedge hclk);
+        count++;
+      end
+      handshake_checks++;
+      if (!reg_ack)
+        mismatch("no new access for reg_req held through hrst_n");
+      else if (reg_rdata != IDENT_VALUE)
+        mismatch($sformatf("IDENT read %h after hrst_n", reg_rdata));
+      reg_req = 1'b0;
+      count = 0;
+      while (reg_ack) begin
+        @(negedge hclk);
+        if (++count > 4)
+          abort("reg_ack did not fall");
+      end
+      @(negedge hclk);
+      host_busy = 1'b0;
+    end
+    $display("hrst_n placed under a held request at 3 points of reg_ack");
+  endtask
+
+  // A start written while a bank packet is offered from each clk cycle
+  // around its arrival. The start must wait until the packet's last write
+  // has landed, which the load unit makes two edges after the last beat.
+  localparam int PACKET_BEATS = 5;
+  localparam int PACKET_DELAY = 36;
+  localparam int START_OFFSETS = 40;
+
+  task automatic start_against_load();
+    logic [63:0] beats [PACKET_BEATS];
+    int saved_gaps;
+    bit sending;
+    bit host_done;
+    int cycle;
+    int header_edge;
+    int last_edge;
+    int first_low;
+    int beat_count;
+    int start_delay;
+    int before_packet = 0;
+    int held = 0;
+    int after_packet = 0;
+    logic [31:0] value;
+
+    beats[0] = 64'h0000_0003_007C_0303;
+    for (int k = 1; k < PACKET_BEATS; k++)
+      beats[k] = 64'h0123_4567_89AB_CDEF ^ (64'(k) << 60);
+    saved_gaps = gap_percent;
+    gap_percent = 0;
+
+    for (int offset = 0; offset < START_OFFSETS; offset++) begin
+      host_claim();
+      start_delay = offset;
+      sending = 1'b1;
+      host_done = 1'b0;
+      fork
+        begin
+          repeat (start_delay) @(negedge clk);
+          host_access(1'b1, CONTROL, 32'h1, 1'b0, 1'b1, 12);
+          if (!host_acked)
+            abort("start not acknowledged");
+          do begin
+            host_access(1'b0, STATUS, '0, 1'b0, 1'b1, 12);
+            value = host_rdata;
+          end while (value[1:0] != 2'd1);
+          host_access(1'b1, CONTROL, 32'h2, 1'b0, 1'b1, 12);
+          host_done = 1'b1;
+        end
+        begin
+          repeat (PACKET_DELAY) @(negedge clk);
+          for (int k = 0; k < PACKET_BEATS; k++)
+            send_beat(beats[k]);
+          sending = 1'b0;
+        end
+      join_none
+
+      // beat transfers and the fall of ld_ready, in edges counted from here
+      cycle = 0;
+      header_edge = -1;
+      last_edge = -1;
+      first_low = -1;
+      beat_count = 0;
+      while (sending || !host_done) begin
+        // sampled a quarter cycle late, after send_beat has set ld_valid
+        @(negedge clk);
+        #(period_ns / 4.0);
+        cycle++;
+        if (cycle > 8000)
+          abort("start against a load did not finish");
+        if (!ld_ready && first_low < 0)
+          first_low = cycle;
+        if (ld_valid && ld_ready) begin
+          if (beat_count == 0)
+            header_edge = cycle + 1;
+          if (beat_count == PACKET_BEATS - 1)
+            last_edge = cycle + 1;
+          beat_count++;
+        end
+      end
+      host_busy = 1'b0;
+
+      handshake_checks++;
+      if (first_low < 0)
+        mismatch($sformatf("start never taken, offset %0d", offset));
+      else if (header_edge > first_low)
+        before_packet++;
+      else if (first_low < last_edge + 2)
+        mismatch($sformatf("start taken with ld_ready low in cycle %0d, packet beats at edges %0d to %0d",
+                           first_low, header_edge, last_edge));
+      else if (first_low == last_edge + 2)
+        held++;
+      else
+        after_packet++;
+      repeat (3) @(negedge clk);
+    end
+    gap_percent = saved_gaps;
+    $display("start against a load: %0d before the packet, %0d held to its end, %0d after it",
+             before_packet, held, after_packet);
+    if (before_packet == 0 || held == 0 || after_packet == 0)
+      mismatch("start against a load did not reach every case");
+  endtask
+
   // ==========================================================================
   // Interpreter
   // ==========================================================================
@@ -987,6 +1216,10 @@ module leu_tile_tb;
           break;
         OP_LOAD, OP_LOAD_LANE_WORD: begin
           send_records(position, 1);
+          position++;
+        end
+        OP_SWEEP_SELECTS: begin
+          send_sweep_selects(field_a(position));
           position++;
         end
         OP_REPEAT: begin
@@ -1038,6 +1271,8 @@ module leu_tile_tb;
             2: main_reset_sweep(1'b1);
             3: host_reset_sweep();
             4: main_reset_after_start();
+            5: host_reset_held_request();
+            6: start_against_load();
             default: abort("unknown procedure");
           endcase
           @(negedge clk);
@@ -1051,9 +1286,9 @@ module leu_tile_tb;
     end
 
     repeat (20) @(negedge clk);
-    $display("checked: %0d traces, %0d transmit words, %0d ld_ready cycles, %0d register reads, %0d handshakes (longest %0d hclk cycles)",
+    $display("checked: %0d traces, %0d transmit words, %0d ld_ready cycles, %0d register reads, %0d handshakes (longest %0d hclk cycles), %0d reset cycles",
              trace_checks, transmit_checks, ready_checks, register_checks, handshake_checks,
-             host_latency_max);
+             host_latency_max, reset_checks);
     if (trace_checks + transmit_checks + register_checks == 0)
       abort("nothing was checked");
     $display("%0d mismatches", errors);

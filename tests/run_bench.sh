@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # Sources
