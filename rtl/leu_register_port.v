@@ -5,6 +5,7 @@
 module leu_register_port (
   input         hclk,
   input         hrst_n,
+  input         hrst_n_next,
   input         clk,
   input         rst_n,
   input         scan_en,
@@ -48,6 +49,8 @@ module leu_register_port (
   wire read_done = ack_seen & ~write_q;
 
   // handshake
+  // reg_ack takes the reset a cycle early, so that it falls at the same edge
+  // as the rest of the host side.
   always @(posedge hclk) begin
     if (!hrst_n) begin
       request_sampled_q <= 1'b0;
@@ -56,7 +59,7 @@ module leu_register_port (
     end else begin
       request_sampled_q <= reg_req;
       host_request_q <= capture | (host_request_q & ~main_ack_sync);
-      ack_q <= ack_seen | (ack_q & request_sampled_q);
+      ack_q <= (ack_seen | (ack_q & request_sampled_q)) & hrst_n_next;
     end
   end
 

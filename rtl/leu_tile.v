@@ -41,6 +41,7 @@ module leu_tile #(
     wire main_rst_n;
     wire main_rst_n_next;
     wire host_rst_n;
+    wire host_rst_n_next;
 
     leu_reset_sync u_main_reset_sync (
         .clk        (clk),
@@ -50,16 +51,13 @@ module leu_tile #(
         .rst_n_next (main_rst_n_next)
     );
 
-    // The host side has no port flop that needs the early reset.
-    // verilator lint_off PINCONNECTEMPTY
     leu_reset_sync u_host_reset_sync (
         .clk        (hclk),
         .rst_n_in   (hrst_n),
         .scan_mode  (scan_mode),
         .rst_n_out  (host_rst_n),
-        .rst_n_next ()
+        .rst_n_next (host_rst_n_next)
     );
-    // verilator lint_on PINCONNECTEMPTY
 
     // ----------------------------------------------------------------------
     // Register port
@@ -74,6 +72,7 @@ module leu_tile #(
     leu_register_port u_register_port (
         .hclk         (hclk),
         .hrst_n       (host_rst_n),
+        .hrst_n_next  (host_rst_n_next),
         .clk          (clk),
         .rst_n        (main_rst_n),
         .scan_en      (scan_en),
