@@ -38,6 +38,7 @@ step "lock, design, bench, mutants" signoff_step build/ci/function --only lock,d
 
 # Views
 step "PHY views"  python3 tests/check_phy_views.py views/
+step "four-state reset" make reset-x
 
 # Flow at full size
 step "synthesis"  make synth
