@@ -17,7 +17,7 @@ SHIFT_SDC := constraints/leu_tile.shift.sdc
 PHY_LEF   := views/link_phy.lef
 PHY_SS    := views/link_phy_ss.lib
 
-.PHONY: all synth counts floorplan place groute ir pictures
+.PHONY: all synth counts floorplan place groute cts route gds ir pictures
 
 all: groute
 
@@ -76,6 +76,31 @@ $(PNR_DIR)/groute.md5: $(PNR_DIR)/2_place.odb flow/settings.tcl flow/groute.tcl
 
 $(PNR_DIR)/3_groute.odb: $(PNR_DIR)/groute.md5
 	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/3_groute.log flow/groute.tcl
+
+cts: $(PNR_DIR)/4_cts.odb
+
+$(PNR_DIR)/cts.md5: $(PNR_DIR)/3_groute.odb $(FUNC_SDC) flow/settings.tcl flow/cts.tcl
+	$(stamp)
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.md5
+	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
+
+# Detailed routing starts only below this many overflowing gcell edges. A
+# trial past the gate sets it on the command line and says so in its record.
+ROUTE_OVERFLOW_LIMIT ?= 0
+
+route: $(PNR_DIR)/6_final.odb
+
+$(PNR_DIR)/route.md5: $(PNR_DIR)/4_cts.odb $(FUNC_SDC) flow/settings.tcl flow/route.tcl
+	$(stamp)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/route.md5
+	LEU_ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) $(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/5_route.log flow/route.tcl
+
+gds: $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/gds.py
+	LEU_BUILD=$(PNR_DIR) $(PYTHON_EXE) flow/gds.py --build $(PNR_DIR)
 
 ir: $(PNR_DIR)/2_place.odb
 	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/ir_drop.log flow/ir_drop.tcl

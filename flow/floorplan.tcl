@@ -40,10 +40,30 @@ set lane_master [$db findMaster fakeram_256x128]
 set ram_width   [$lane_master getWidth]
 set ram_height  [$lane_master getHeight]
 
-# Pods stand back to back on the site grid, so each pod is rounded up to whole sites.
+# Pods stand back to back on the site grid, so each pod is rounded up to whole
+# sites.
 set channel      [expr {round($pod_channel * $dbu)}]
 set right_offset [expr {int(ceil(double($ram_width + $channel) / $site_width)) * $site_width}]
 set pod_pitch    [expr {int(ceil(double($right_offset + $ram_width) / $site_width)) * $site_width}]
+
+# The M4 pins and obstructions of two SRAMs back to back reach their edges, so
+# they keep at least the M4 spacing apart. The term SRAM steps left for it, by
+# a step that keeps its pins where they were against the M3 and M5 tracks.
+set tech       [$db getTech]
+set macro_gap  [[$tech findLayer M4] getSpacing]
+set macro_step $site_width
+foreach layer {M3 M5} {
+  set pitch [[$tech findLayer $layer] getPitch]
+  set a $macro_step
+  set b $pitch
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  set macro_step [expr {$macro_step / $a * $pitch}]
+}
+while {$pod_pitch - $right_offset - $ram_width < $macro_gap} {
+  set right_offset [expr {$right_offset - $macro_step}]
+}
 set core_width   [expr {$pods_per_band * $pod_pitch}]
 
 set top_rows   [expr {int(ceil($top_strip_height * $dbu / $row_height))}]

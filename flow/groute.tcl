@@ -20,7 +20,6 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-set_global_routing_layer_adjustment $min_routing_layer $route_adjustment_m2
 
 # --------------------------------------------------------------------------
 # Global route
@@ -37,6 +36,9 @@ global_route -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build_dir/3_groute_paths.rpt
 
 write_db  $build_dir/3_groute.odb
 write_def $build_dir/3_groute.def

@@ -38,11 +38,29 @@ proc macros_of {master_name} {
 # Lane pods
 # --------------------------------------------------------------------------
 
+# The router reaches a macro pin only on a track of the pin's layer. The lane
+# SRAMs have their pins on M4, so each band starts on a row that is also on
+# the M4 track grid. Both bands round down, which keeps the spine within a
+# row of its planned height.
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y != 0} {
+    lassign [list $y [expr {$x % $y}]] x y
+  }
+  return [expr {$a / $x * $b}]
+}
+set lane_grid [lcm $row_height [[$tech findLayer M4] getPitch]]
+
+proc snap_down {value grid} {
+  return [expr {$::core_ly + (($value - $::core_ly) / $grid) * $grid}]
+}
+
 # The select SRAM is mirrored on the left of each pod and the term SRAM stands
 # on the right, so both pin edges face the channel.
-set link_top      [expr {$core_ly + $link_rows * $row_height}]
+set link_top      [snap_down [expr {$core_ly + $link_rows * $row_height}] $lane_grid]
 set lower_lane_y  $link_top
-set upper_lane_y  [expr {$core_uy - ($top_rows + $lane_rows) * $row_height}]
+set upper_lane_y  [snap_down [expr {$core_uy - ($top_rows + $lane_rows) * $row_height}] $lane_grid]
 set spine_bottom  [expr {$lower_lane_y + $ram_height}]
 set spine_top     $upper_lane_y
 
@@ -74,8 +92,10 @@ set phy [$block findInst u_phy]
 if {$phy eq "NULL"} {
   error "PHY instance u_phy not found"
 }
+# The PHY pins are on M5, so its origin keeps to the sites and the M5 tracks.
 set phy_master [$phy getMaster]
-set phy_x [snap_x [expr {$core_lx + round($phy_left * $dbu)}]]
+set phy_grid   [lcm $site_width [[$tech findLayer M5] getPitch]]
+set phy_x      [expr {$core_lx + round($phy_left * $dbu / $phy_grid) * $phy_grid}]
 place_at $phy $phy_x $core_ly R0
 
 set halo [expr {round($phy_halo * $dbu)}]

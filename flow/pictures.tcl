@@ -1,5 +1,5 @@
 # ==========================================================================
-# pictures.tcl : PNG views of a placed DEF
+# pictures.tcl : PNG views of a placed or routed DEF
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -38,3 +38,15 @@ lappend density -display_option [list {Heat Maps/Placement Density} true]
 save_image -resolution 0.25 {*}$density $build_dir/${stage}_density.png
 save_image -resolution 0.1 -area [list 0 145 $width 207] {*}$density $build_dir/${stage}_density_spine.png
 save_image -resolution 0.1 -area [list 0 0 $width 72] {*}$density $build_dir/${stage}_density_link_band.png
+
+# --------------------------------------------------------------------------
+# Routed wiring
+# --------------------------------------------------------------------------
+
+# The M8 and M9 straps cover the signal wires, so only they are left out. The
+# routed DEF before fill shows the wires best.
+if {[regexp {^[56]_} $stage]} {
+  set straps_hidden [list -display_option [list Layers/M8 false] -display_option [list Layers/M9 false]]
+  save_image -resolution 0.25 {*}$straps_hidden $build_dir/${stage}_routing.png
+  save_image -resolution 0.02 -area [list 150 0 210 40] {*}$straps_hidden $build_dir/${stage}_routing_banks.png
+}

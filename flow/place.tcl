@@ -29,6 +29,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_placement_padding -masters [get_lib_cells $clock_gate_cells] \
   -left $clock_gate_padding -right $clock_gate_padding
 
+# The slot multiplexers and the write-back merge are built from wide AND-OR
+# cells whose pins fill M2 where they sit side by side. Their padding spreads
+# them over the empty rows at the ends of the spine and the link band.
+set spread_cells [get_cells -filter {ref_name !~ SDF* && ref_name !~ ICG*} $spread_patterns]
+set_placement_padding -instances $spread_cells -left $spread_padding -right $spread_padding
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # --------------------------------------------------------------------------
@@ -43,9 +49,10 @@ source $flow_dir/scan_stitch.tcl
 
 # scan_en is held at 0 by case analysis in the function SDC, and a net under
 # case analysis keeps its loads. The case is lifted for this repair alone, so
-# that scan_en gets its buffer tree.
+# that scan_en gets its port buffer and its buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -53,6 +53,21 @@ lappend slow_libs \
   $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
   $phy_lib
 
+# The memories have a typical view only, which stands in at both corners.
+set fast_libs {}
+foreach vt {R L SL} {
+  set tag [dict get {R RVT L LVT SL SLVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_FF_nldm_2*.lib.gz]
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_FF_nldm_220123.lib
+}
+lappend fast_libs \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib \
+  $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+  [file join [file dirname $phy_lib] link_phy_ff.lib]
+
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*}
 
 # --------------------------------------------------------------------------
@@ -86,9 +101,9 @@ set min_routing_layer    M2
 set max_routing_layer    M7
 set min_clock_layer      M4
 
-# M2 holds the cell pins and rails, so it keeps more of its tracks in reserve.
+# The M2 rails are obstructions to the global router and already take their
+# tracks out of its capacity, so M2 keeps the same reserve as the layers above.
 set route_adjustment     0.25
-set route_adjustment_m2  0.5
 
 # --------------------------------------------------------------------------
 # Power grid
@@ -119,6 +134,46 @@ set setup_passes       20
 set max_utilization    60
 set clock_gate_cells   ICGx*
 set clock_gate_padding 4
+set spread_patterns    {u_crossbar.* u_net_memory.*}
+set spread_padding     2
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     25
+set clock_ndr          none
+set sram_masters       {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set macro_clock_pins   {clk rclk wclk}
+set sram_clock_lead    75
+set phy_instance       u_phy
+set clock_tap_buffer   BUFx4_ASAP7_75t_L
+set tap_prefix         clock_tap_
+set tap_delay_guess    25
+set tap_tolerance      10
+set tap_passes         3
+set taps_per_net       2
+set hang_radius        150.0
+set hang_distance_cost 0.1
+set hold_margin        10
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set route_threads      8
+set route_slack_limit  20
+# A trial route past the overflow gate takes LEU_ROUTE_OVERFLOW_LIMIT.
+set route_overflow_limit [env_or LEU_ROUTE_OVERFLOW_LIMIT 0]
+set route_iterations   64
+# Fill only: decap cells placed after routing can break spacing to the wires.
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+set rcx_rules          $platform_dir/rcx_patterns.rules
 
 # --------------------------------------------------------------------------
 # Scan chains

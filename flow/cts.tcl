@@ -1,0 +1,391 @@
+# ==========================================================================
+# cts.tcl : clock trees, macro clock pins, setup and hold repair
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/2_place.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Legalization keeps the spacing that placement gave.
+set_placement_padding -masters [get_lib_cells $clock_gate_cells] \
+  -left $clock_gate_padding -right $clock_gate_padding
+set spread_cells [get_cells -filter {ref_name !~ SDF* && ref_name !~ ICG*} $spread_patterns]
+set_placement_padding -instances $spread_cells -left $spread_padding -right $spread_padding
+
+# --------------------------------------------------------------------------
+# Macro clock pins off the tree
+# --------------------------------------------------------------------------
+
+# The tree builder would give the memories and the PHY a macro tree of their
+# own, balanced apart from the registers. Their clock pins are taken off clk
+# here and joined to the register tree once it stands, at a chosen depth.
+set held_pins {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name in $sram_masters} {
+    set lead $sram_clock_lead
+  } elseif {[$inst getName] eq $phy_instance} {
+    set lead 0
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+    lappend held_pins [list $iterm [$iterm getNet] $lead]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins held off the tree: [llength $held_pins]"
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+
+# The trunks run without the double spacing of a non-default rule, because
+# they cross the crowded rows above the banks and in the spine.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -apply_ndr $clock_ndr
+detailed_placement
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# --------------------------------------------------------------------------
+
+# Nets of the tree below a net, through buffers only, so that gated branches
+# are never picked.
+proc tree_nets {root} {
+  set found [list $root]
+  set index 0
+  while {$index < [llength $found]} {
+    set net [lindex $found $index]
+    incr index
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock pins of the registers that feed a macro, and with loads set, of those
+# that take its outputs too.
+proc neighbour_registers {cell with_loads} {
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin name] ni $::macro_clock_pins} {
+      lappend inputs $pin
+    }
+  }
+  set clock_pins {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+      lappend clock_pins $pin
+    }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {$with_loads && [llength $outputs] > 0} {
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      set load [get_cells -of_objects $pin]
+      if {[get_full_name $load] eq [get_full_name $cell]} continue
+      foreach clock_pin [get_pins -of_objects $load -filter "is_register_clock"] {
+        lappend clock_pins $clock_pin
+      }
+    }
+  }
+  return $clock_pins
+}
+
+# The memories are led against the registers that feed them, and the PHY is
+# balanced against all registers that it talks to.
+proc register_arrival {cell kind} {
+  set with_loads [expr {[get_full_name $cell] eq $::phy_instance}]
+  set arrivals {}
+  foreach pin [neighbour_registers $cell $with_loads] {
+    lappend arrivals [get_property $pin arrival_${kind}_rise]
+  }
+  return [mean $arrivals]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+    -filter "name == [[$iterm getMTerm] getName]"]
+}
+
+# A tap is a buffer at the macro pin, fed from the tree net whose late
+# arrival, with the tap's own delay, is nearest to the mean of the macro's
+# registers less its lead. Far drivers are priced by distance, and each net
+# feeds at most a few taps, so that no branch of the tree is slowed.
+proc pick_tree_net {root x y target tap_delay} {
+  set best "NULL"
+  set best_error 1e9
+  foreach net [tree_nets $root] {
+    if {[string match $::tap_prefix* [$net getName]]} continue
+    if {[dict exists $::taps_on_net [$net getName]] &&
+        [dict get $::taps_on_net [$net getName]] >= $::taps_per_net} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+    if {$distance > $::hang_radius} continue
+    set arrival [get_property [sta_pin $driver] arrival_max_rise]
+    set error [expr {abs($arrival + $tap_delay - $target) + $::hang_distance_cost * $distance}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no net of the tree of [$root getName] within $::hang_radius um of ($x, $y)"
+  }
+  dict incr ::taps_on_net [$best getName]
+  return $best
+}
+
+set taps_on_net [dict create]
+set taps {}
+set tap_index 0
+foreach held $held_pins {
+  lassign $held iterm root lead
+  set cell   [get_cells [[$iterm getInst] getName]]
+  set target [expr {[register_arrival $cell max] - $lead}]
+  lassign [box_centre [$iterm getBBox]] x y
+  set net [pick_tree_net $root $x $y $target $tap_delay_guess]
+  $iterm connect $net
+  set tap_name $tap_prefix$tap_index
+  insert_buffer -buffer_cell $clock_tap_buffer -net [$net getName] -load_pins [sta_pin $iterm] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $tap_name -net_name $tap_name
+  lappend taps [list $iterm $root $lead [[[$iterm getNet] getFirstOutput] getInst]]
+  incr tap_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Later passes know each tap's real delay and move the taps that missed their
+# target by more than the tolerance.
+for {set pass 1} {$pass <= $tap_passes} {incr pass} {
+  set moved 0
+  foreach tap $taps {
+    lassign $tap iterm root lead tap_inst
+    set cell    [get_cells [[$iterm getInst] getName]]
+    set target  [expr {[register_arrival $cell max] - $lead}]
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {abs($arrival - $target) <= $tap_tolerance} continue
+    set tap_input [$tap_inst findITerm A]
+    set old_net   [$tap_input getNet]
+    set tap_delay [expr {$arrival - [get_property [sta_pin [$old_net getFirstOutput]] arrival_max_rise]}]
+    dict incr taps_on_net [$old_net getName] -1
+    lassign [box_centre [$tap_inst getBBox]] x y
+    set net [pick_tree_net $root $x $y $target $tap_delay]
+    if {$net ne $old_net} {
+      $tap_input disconnect
+      $tap_input connect $net
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock taps: [llength $taps], moved in pass $pass: $moved"
+  if {$moved == 0} break
+}
+
+foreach tap $taps {
+  lassign $tap iterm root lead tap_inst
+  puts [format "clock tap %-10s %-44s on %s" [$tap_inst getName] \
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [[[$tap_inst findITerm A] getNet] getName]]
+}
+
+# --------------------------------------------------------------------------
+# Constraints behind the tree
+# --------------------------------------------------------------------------
+
+# Port delays count from the mean register arrival, which the tree has just set.
+set ::clock_tree_built 1
+set constraints_file $sdc_file
+read_sdc $constraints_file
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes \
+  -max_utilization $max_utilization
+
+# Hold is repaired with scan_en free, so that the shift paths into SI get
+# their buffers too.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Clock reports
+# --------------------------------------------------------------------------
+
+# Spread of the arrivals at register clock pins alone, without the clock
+# gates and macros that the stock reports count as skew.
+foreach clock {clk hclk} {
+  foreach kind {max min} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![get_property $pin is_register_clock]} continue
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
+      lappend arrivals [get_property $pin arrival_${kind}_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "%s registers at %s: %d pins, arrival min %.1f mean %.1f max %.1f, spread %.1f ps" \
+      $clock [dict get {max SS min FF} $kind] [llength $arrivals] [lindex $arrivals 0] \
+      [mean $arrivals] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  }
+}
+
+foreach corner {slow fast} {
+  puts "== clocks at $corner"
+  report_clock_latency -corner $corner -digits 1
+  report_clock_skew -setup -corner $corner -digits 1
+  report_clock_skew -hold -corner $corner -digits 1
+}
+
+# Lead of each macro clock pin over its registers, late arrivals at SS and
+# early arrivals at FF.
+set sram_lead_slow {}
+set sram_lead_fast {}
+foreach held $held_pins {
+  lassign $held iterm root lead
+  set cell [get_cells [[$iterm getInst] getName]]
+  set pin  [sta_pin $iterm]
+  set lead_slow [expr {[register_arrival $cell max] - [get_property $pin arrival_max_rise]}]
+  set lead_fast [expr {[register_arrival $cell min] - [get_property $pin arrival_min_rise]}]
+  puts [format "lead %-48s %6.1f ps at SS %6.1f ps at FF" [get_full_name $pin] $lead_slow $lead_fast]
+  if {[get_full_name $cell] eq $phy_instance} {
+    puts [format "phy clock pin: registers minus pin %.1f ps at SS, %.1f ps at FF" $lead_slow $lead_fast]
+  } else {
+    lappend sram_lead_slow $lead_slow
+    lappend sram_lead_fast $lead_fast
+  }
+}
+foreach corner {slow fast} {
+  set leads [lsort -real [set sram_lead_$corner]]
+  puts [format "sram clock lead at %s: min %.1f mean %.1f max %.1f ps over %d pins" \
+    $corner [lindex $leads 0] [mean $leads] [lindex $leads end] [llength $leads]]
+}
+
+# --------------------------------------------------------------------------
+# Hold reports
+# --------------------------------------------------------------------------
+
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    lappend sram_inputs $pin
+  }
+}
+set sram_hold 1e9
+foreach pin $sram_inputs {
+  set slack [get_property $pin slack_min]
+  if {$slack ne "" && $slack < $sram_hold} {
+    set sram_hold $slack
+  }
+}
+puts [format "worst hold slack at sram inputs: %.1f ps" $sram_hold]
+
+# A new cell counts for the memories when its chain of new cells ends there.
+proc feeds_sram {inst depth} {
+  if {$depth > 16} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set next [$load getInst]
+      if {[[$next getMaster] getName] in $::sram_masters} {
+        return 1
+      }
+      if {![dict exists $::cells_before [$next getName]] && [feeds_sram $next [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set hold_cells 0
+set hold_cells_sram 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} continue
+  incr hold_cells
+  incr hold_cells_sram [feeds_sram $inst 0]
+}
+puts "hold cells: $hold_cells in all, $hold_cells_sram on sram inputs"
+
+# --------------------------------------------------------------------------
+# Timing reports and database
+# --------------------------------------------------------------------------
+
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+foreach corner {slow fast} {
+  puts "== timing at $corner"
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build_dir/4_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $build_dir/4_cts_paths.rpt
+report_checks -path_delay max -through [get_pins $phy_instance/*] -group_path_count 4 \
+  -digits 1 >> $build_dir/4_cts_paths.rpt
+
+write_db  $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
