@@ -172,7 +172,11 @@ its two ``fakeram_256x128`` SRAMs facing each other across a 12 um channel.
 The left SRAM is mirrored (MY) so that both pin edges face the channel, and
 the lane's evaluation logic is placed in the channel. A pod is
 2 x 16.72 + 12 = 45.44 um wide. Pods stand back to back, so a band of eight
-pods is 8 x 45.44 = 363.5 um wide. The standard tap insertion skips rows
+pods is 8 x 45.44 = 363.5 um wide. In the layout each pod takes 842 sites
+(45.468 um), and the term SRAM stands 0.432 um left of its nominal place,
+which leaves 0.452 um between back-to-back SRAMs for the router's spacing
+rules and a channel of 11.576 um. The bands start on the 2.16 um grid of the
+SRAMs' M4 pins. The standard tap insertion skips rows
 under 14 um long beside a macro, which includes every channel row, so the
 floorplan script places the channel taps itself.
 
