@@ -355,7 +355,8 @@ speed.
 9.2 Registers
 -------------
 
-The registers are listed below. Unlisted addresses read 0 and ignore writes.
+The registers are listed below. Unlisted addresses read 0 and ignore writes. Write data bits 31 to 11 are reserved and ignored
+by every register.
 
 =======  ==========  ======  =====================================================
 Addr     Name        Access  Fields

@@ -17,4 +17,7 @@ r01     132fb7f     synthesis    +9 (est.)                                      
 r02     b7851fd     placement    -215.8     -37.80                                   54.97% utilization
 r03     9f2781b     placement    +36.3      0                                        56.00% utilization
 r03     9f2781b     glob. route  -6.4       -0.007                  6,005            46,877 cells
+r04     acff47c     glob. route                                     577              pre-tree, 2-site padding
+r04     acff47c     clock tree   -0.7       -0.001       +9.2
+r04     acff47c     routed       +12.6      0            +10.1                3      1,129,342 um wire
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
