@@ -127,3 +127,18 @@ ci:
 
 reset-x:
 	SIM="$(SIM)" tests/reset_x.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff
+
+# The whole sign-off run, then the project's own checks of what it does not
+# measure: floorplan, keep-out, pins and chains, drop at the PHY pins, and
+# the four-state reset.
+signoff: $(PNR_DIR)/6_final.gds
+	signoff run signoff/leu_tile.toml -j 10
+	python3 tests/check_floorplan.py --require-chains $(PNR_DIR)/2_place.def
+	python3 tests/check_vt.py $(PNR_DIR)/6_final.def
+	$(MAKE) ir reset-x

@@ -42,6 +42,7 @@ step "four-state reset" make reset-x
 
 # Flow at full size
 step "synthesis"  make synth
+step "SLVT share" python3 tests/check_vt.py build/synth/leu_tile.v
 step "floorplan"  make floorplan
 step "placement"  make place
 step "early sign-off on the placed DEF" signoff_step build/ci/early --early build/pnr/2_place.def
