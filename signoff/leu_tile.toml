@@ -69,3 +69,35 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what   = "unread_input"
 names  = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers use write data bits 10:0 only; bits 31:11 are reserved and ignored on write"
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.host_request_q", "u_register_port.main_ack_q"]
+reason = "four-phase request and acknowledge between hclk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.addr_q", "u_register_port.wdata_q", "u_register_port.write_q"]
+reason = "request fields held in hclk registers from capture until the main domain has made the access, used only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.main_rdata_q"]
+to     = ["u_register_port.host_rdata_q"]
+reason = "read data held in a clk register while the acknowledge is high, taken into hclk only under the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_main_reset_sync.stage1_q"]
+modes  = ["func"]
+reason = "asynchronous main reset, sampled by its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hrst_n"]
+to     = ["u_host_reset_sync.stage1_q"]
+modes  = ["func"]
+reason = "asynchronous host reset, sampled by its own synchronizer"
