@@ -20,4 +20,5 @@ r03     9f2781b     glob. route  -6.4       -0.007                  6,005       
 r04     acff47c     glob. route                                     577              pre-tree, 2-site padding
 r04     acff47c     clock tree   -0.7       -0.001       +9.2
 r04     acff47c     routed       +12.6      0            +10.1                3      1,129,342 um wire
+r05     87ce482     sign-off     +15.2      0            +3.1                        func SS setup, FF hold
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================

@@ -1,0 +1,58 @@
+.. ==========================================================================
+.. r05_first_signoff.rst : first whole sign-off run
+.. ==========================================================================
+
+==================================
+Run r05: first whole sign-off run
+==================================
+
+1 Run
+=====
+
+The routed layout of run r04 (``build/pnr/6_final.def`` and ``.gds``) and the
+synthesized netlist of commit ``87ce482`` were given to a whole
+``signoff run signoff/leu_tile.toml`` on 10 cores, in both modes at SS, TT
+and FF. The run had taken about an hour when this record was written, and
+its drop analysis had not ended, so the ``ir``, ``routing`` and ``goals``
+checks are not reported here.
+
+2 Results
+=========
+
+The checks that passed, or failed only on a pending row that no longer
+applies, are: lock, design, bench, coverage, mutants, size, equiv, rtl,
+gatesim, placement, grid, antenna, lvs, macros, power, corners, parasitics,
+slack, clocks, sdc, constrained and exceptions. The worst slack of each mode
+and corner is given below.
+
+=======  =======  ==========  =========
+Mode     Corner   Setup (ps)  Hold (ps)
+=======  =======  ==========  =========
+func     SS       +15.2       +23.0
+func     TT       +138.4      +11.3
+func     FF       +178.4      +3.1
+shift    SS       +173.7      +23.0
+shift    TT       +345.5      +11.3
+shift    FF       +438.3      +3.1
+=======  =======  ==========  =========
+
+The failing items are listed below::
+
+    OPEN  structure  fail unread_input: 21 unread inputs ... reg_wdata[11] ...
+    OPEN  crossings  fail unlisted/func: 248 crossings with no [[crossing]] entry
+    OPEN  drc        fail rule/M5.W.3: 63 of 'M5 horizontal width may not be an
+                     even integer multiple of its minimum width'
+                     fail rule/M7.W.2: 6423 of 'Max. horizontal width of M7 : 640nm'
+    OPEN  electrical fail slew/func/SS: 130 pins over; worst
+                     u_register_port._186_/B 0.7016 ns (at most 0.32)
+
+3 Follow-up
+===========
+
+Write data bits 31 to 11 are reserved in the specification and are now
+listed as unread inputs with that reason. The register port's synchronizers,
+held request fields and read data, and both reset synchronizers now have
+crossing entries. Neither change has been through a sign-off run yet. The
+DRC markers lie at y 159 um in the spine and near the sequencer SRAM, and
+their shapes have not yet been traced. The slew misses sit mostly on long
+nets of the register port, which no repair after routing has treated yet.
