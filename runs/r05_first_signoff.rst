@@ -12,9 +12,8 @@ Run r05: first whole sign-off run
 The routed layout of run r04 (``build/pnr/6_final.def`` and ``.gds``) and the
 synthesized netlist of commit ``87ce482`` were given to a whole
 ``signoff run signoff/leu_tile.toml`` on 10 cores, in both modes at SS, TT
-and FF. The run had taken about an hour when this record was written, and
-its drop analysis had not ended, so the ``ir``, ``routing`` and ``goals``
-checks are not reported here.
+and FF. The drop analysis ended after 70 minutes. The ``routing``, ``goals`` and
+``record`` checks had not reported when this record was written.
 
 2 Results
 =========
@@ -43,6 +42,8 @@ The failing items are listed below::
     OPEN  drc        fail rule/M5.W.3: 63 of 'M5 horizontal width may not be an
                      even integer multiple of its minimum width'
                      fail rule/M7.W.2: 6423 of 'Max. horizontal width of M7 : 640nm'
+    OPEN  ir         fail drop/VDD: 4.5527 % (at most 2), 28.7 mV at u_phy
+                     fail drop/VSS: 4.3586 % (at most 2), 27.5 mV at u_phy
     OPEN  electrical fail slew/func/SS: 130 pins over; worst
                      u_register_port._186_/B 0.7016 ns (at most 0.32)
 
@@ -54,5 +55,8 @@ listed as unread inputs with that reason. The register port's synchronizers,
 held request fields and read data, and both reset synchronizers now have
 crossing entries. Neither change has been through a sign-off run yet. The
 DRC markers lie at y 159 um in the spine and near the sequencer SRAM, and
-their shapes have not yet been traced. The slew misses sit mostly on long
+their shapes have not yet been traced. The drop is worst where the PHY's
+45 mA enters through eight M9 crossings on each rail, and sign-off feeds the
+grid over its M9 pin shapes only, where the project's own script fed every
+strap and read 2.24 mV, so that script is to be given the same sources. The slew misses sit mostly on long
 nets of the register port, which no repair after routing has treated yet.
