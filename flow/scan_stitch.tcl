@@ -148,8 +148,15 @@ lappend chains [serpentine [dict get $flops_by_domain hclk] $stripe]
 # Stitching
 # --------------------------------------------------------------------------
 
+# The chain list is the expected order for the scan shift simulation.
+set chain_list [open $build_dir/scan_chains.txt w]
 set chain 0
 foreach flops $chains {
+  puts $chain_list [format "chain %d %s %d" $chain \
+    [expr {$chain < $scan_clk_chains ? "clk" : "hclk"}] [llength $flops]]
+  foreach inst $flops {
+    puts $chain_list "  [$inst getName]"
+  }
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $flops {
     set scan_input [$inst findITerm SI]
@@ -168,3 +175,4 @@ foreach flops $chains {
     [expr {$chain < $scan_clk_chains ? "clk" : "hclk"}] [llength $flops]]
   incr chain
 }
+close $chain_list
