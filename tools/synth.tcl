@@ -69,7 +69,8 @@ set_clock_latency 0 [all_clocks]
 # Synthesis
 # ============================================================================
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 report_results                 > $out_dir/results.txt
 report_estimate -path_count 4  > $out_dir/estimate.txt
 report_checks -path_count 5    > $out_dir/paths.txt

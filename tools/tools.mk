@@ -16,4 +16,6 @@ SIM         := poppy sim --threads $(SIM_THREADS)
 
 # equivalence, whose job file takes LEC_THREADS as its threads key
 LEC_THREADS := 4
+LEC_WALL    := 1200
 LEC         := eqcheck --config
+LEC_RUN     := tools/equivalence.sh --threads $(LEC_THREADS) --wall $(LEC_WALL)
