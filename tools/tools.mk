@@ -13,6 +13,7 @@ PNR         := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 # simulation
 SIM_THREADS := 2
 SIM         := poppy sim --threads $(SIM_THREADS)
+SIM_TOP     := --top-module
 
 # equivalence, whose job file takes LEC_THREADS as its threads key
 LEC_THREADS := 4
