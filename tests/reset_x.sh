@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 
 # The four-state simulator command comes from the make include, through
 # make reset-x, so that this script names no tool.
-if [ -z "${SIM:-}" ]; then
-  echo "reset-x: FAIL, no simulator command in SIM (run make reset-x)"
+if [ -z "${SIM:-}" ] || [ -z "${SIM_TOP:-}" ]; then
+  echo "reset-x: FAIL, no simulator command in SIM and SIM_TOP (run make reset-x)"
   exit 1
 fi
 
@@ -38,7 +38,7 @@ done < "$list"
 # Run
 log=$build/reset_x.log
 # shellcheck disable=SC2086
-timeout 300 $SIM -f "$list" --top-module leu_reset_x_tb > "$log" 2>&1
+timeout 300 $SIM -f "$list" $SIM_TOP leu_reset_x_tb > "$log" 2>&1
 status=$?
 result=$(grep '^reset-x:' "$log" | tail -n 1)
 if [ -z "$result" ]; then

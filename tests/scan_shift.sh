@@ -8,8 +8,8 @@ cd "$(dirname "$0")/.."
 # The four-state simulator command comes from the make include, through
 # make scan-shift, so that this script names no tool. SIM_OPTIONS can add
 # options that the make command lacks.
-if [ -z "${SIM:-}" ]; then
-  echo "scan-shift: FAIL, no simulator command in SIM (run make scan-shift)"
+if [ -z "${SIM:-}" ] || [ -z "${SIM_TOP:-}" ]; then
+  echo "scan-shift: FAIL, no simulator command in SIM and SIM_TOP (run make scan-shift)"
   exit 1
 fi
 
@@ -67,7 +67,7 @@ done < "$list"
 # Run
 log=$build/scan_shift.log
 # shellcheck disable=SC2086
-timeout "${SCAN_TIMEOUT:-600}" $SIM ${SIM_OPTIONS:-} -f "$list" --top-module leu_scan_shift_tb > "$log" 2>&1
+timeout "${SCAN_TIMEOUT:-600}" $SIM ${SIM_OPTIONS:-} -f "$list" $SIM_TOP leu_scan_shift_tb > "$log" 2>&1
 status=$?
 grep '^chain ' "$log"
 result=$(grep '^scan-shift:' "$log" | tail -n 1)
