@@ -99,9 +99,10 @@ puts [format "bands (rows): top %d, lanes %d, spine %d, link %d" $top_rows $lane
 # each channel, so every lane SRAM and every channel gets both nets. A strap
 # offset gives the centre line of the first strap, not its edge.
 set strap_pair  [expr {2 * $strap_width + $strap_spacing}]
+set m9_pair     [expr {2 * $m9_width + $strap_spacing}]
 set m9_pitch    [expr {[um $pod_pitch] / 4.0}]
 set channel_mid [expr {[um [expr {$ram_width + $right_offset}]] / 2.0}]
-set m9_offset   [expr {fmod($channel_mid - $strap_pair / 2.0 + $strap_width / 2.0, $m9_pitch)}]
+set m9_offset   [expr {fmod($channel_mid - $m9_pair / 2.0 + $m9_width / 2.0, $m9_pitch)}]
 
 # --------------------------------------------------------------------------
 # Macros and scan flops

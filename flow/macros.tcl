@@ -95,7 +95,26 @@ if {$phy eq "NULL"} {
 # The PHY pins are on M5, so its origin keeps to the sites and the M5 tracks.
 set phy_master [$phy getMaster]
 set phy_grid   [lcm $site_width [[$tech findLayer M5] getPitch]]
-set phy_x      [expr {$core_lx + round($phy_left * $dbu / $phy_grid) * $phy_grid}]
+
+# The drop analysis draws the PHY's whole current at the middle of its M8
+# pins, so the PHY takes the place nearest phy_left whose middle lies on an
+# M9 pair. Midway between two pairs its pins dropped 28.7 mV.
+set phy_half     [expr {[$phy_master getWidth] / 2}]
+set pair_middle  [expr {round(($m9_offset - $m9_width / 2.0 + $m9_pair / 2.0) * $dbu)}]
+set pitch_dbu    [expr {round($m9_pitch * $dbu)}]
+set phy_step     [expr {round($phy_left * $dbu / $phy_grid)}]
+set phy_x        ""
+set phy_miss     0
+foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14} {
+  set x [expr {$core_lx + ($phy_step + $shift) * $phy_grid}]
+  set miss [expr {($x + $phy_half - $core_lx - $pair_middle) % $pitch_dbu}]
+  set miss [expr {min($miss, $pitch_dbu - $miss)}]
+  if {$phy_x eq "" || $miss < $phy_miss} {
+    set phy_x $x
+    set phy_miss $miss
+  }
+}
+puts [format "PHY at x %.3f um, its middle %.3f um from an M9 pair" [um $phy_x] [um $phy_miss]]
 place_at $phy $phy_x $core_ly R0
 
 set halo [expr {round($phy_halo * $dbu)}]
@@ -113,9 +132,16 @@ set phy_blockage [odb::dbBlockage_create $block $halo_lx $core_ly $halo_ux $halo
 # the PHY halo with its pins turned away from it.
 set bank_master       [$db findMaster fakeregfile_128x64]
 set bank_width        [$bank_master getWidth]
-set bank_channel      [expr {round(8.0 * $dbu)}]
+set bank_channel      [expr {round($bank_channel_width * $dbu)}]
 set bank_right_offset [expr {int(ceil(double($bank_width + $bank_channel) / $site_width)) * $site_width}]
 set pair_width        [expr {int(ceil(double($bank_right_offset + $bank_width) / $site_width)) * $site_width}]
+
+# Pairs stand back to back at least the M4 spacing apart, in whole sites.
+# Router faults were seen on M1 to M3 at a gap of 0.01 um, and a gap of a
+# whole pin step left no room for the supply straps of the middle banks.
+while {$pair_width - $bank_right_offset - $bank_width < $macro_gap} {
+  incr pair_width $site_width
+}
 
 set banks [macros_of fakeregfile_128x64]
 if {[llength $banks] != 5} {

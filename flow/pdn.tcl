@@ -14,11 +14,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $strap_spacing \
   -pitch $m9_pitch -offset $m9_offset
 
+# Each rail joins a strap through a stack of a few cuts across it, so that
+# the M7 pads stay within their maximum width (640 nm) and the M5 pads off the
+# forbidden multiples of the minimum width.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+  -max_columns $stack_columns
 
 # --------------------------------------------------------------------------
 # M8 straps
@@ -37,13 +41,30 @@ foreach band $m8_bands {
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch]
 
 # --------------------------------------------------------------------------
+# Supply pair over the PHY
+# --------------------------------------------------------------------------
+
+# The PHY draws its 45 mA through the middle of its M8 pins, so a pair must
+# stand over that line, each strap within the strap spacing of it. The PHY is
+# placed for this in the floorplan.
+set phy_middle [um [expr {([$phy_box xMin] + [$phy_box xMax]) / 2 - $core_lx}]]
+set pair_middle [expr {$m9_offset - $m9_width / 2.0 + $m9_pair / 2.0}]
+set phy_offset [expr {$phy_middle - $pair_middle - round(($phy_middle - $pair_middle) / $m9_pitch) * $m9_pitch}]
+puts [format "PHY supply pair: middle %.3f um from the PHY middle" $phy_offset]
+if {abs($phy_offset) > $strap_spacing / 2.0} {
+  error [format "no M9 pair within %.3f um of the PHY middle (%.3f um off)" \
+    [expr {$strap_spacing / 2.0}] $phy_offset]
+}
+
+# --------------------------------------------------------------------------
 # Macro grids
 # --------------------------------------------------------------------------
 
 define_pdn_grid -macro -name memories -voltage_domains CORE \
   -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} \
   -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+  -max_columns $stack_columns
 
 # The PHY supply pins on M8 are joined straight to the M9 straps above them.
 define_pdn_grid -macro -name phy -voltage_domains CORE -instances u_phy

@@ -35,6 +35,43 @@ set_placement_padding -masters [get_lib_cells $clock_gate_cells] \
 set spread_cells [get_cells -filter {ref_name !~ SDF* && ref_name !~ ICG*} $spread_patterns]
 set_placement_padding -instances $spread_cells -left $spread_padding -right $spread_padding
 
+# The destination and write registers, the write-back merge and the load
+# unit's link band copy stay beside the banks. Left free, the placer pulls
+# them into the spine, and the 512 bank write wires then climb the two centre
+# channels of the lower lanes together with the bank bus.
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set memory_lx [$core xMax]
+set memory_ux [$core xMin]
+set lane_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master_name in {fakeregfile_128x64 fakeram_256x64} && ![string match -nocase *import* [$inst getName]]} {
+    set memory_lx [expr {min($memory_lx, [$box xMin])}]
+    set memory_ux [expr {max($memory_ux, [$box xMax])}]
+  } elseif {$master_name eq "fakeram_256x128"} {
+    set lane_bottom [expr {min($lane_bottom, [$box yMin])}]
+  }
+}
+set margin [expr {round($writeback_margin * $dbu)}]
+set writeback_region [odb::dbRegion_create $block writeback]
+$writeback_region setRegionType INCLUSIVE
+odb::dbBox_create $writeback_region [expr {$memory_lx - $margin}] [$core yMin] \
+  [expr {$memory_ux + $margin}] $lane_bottom
+set writeback_group [odb::dbGroup_create $writeback_region writeback]
+set writeback_count 0
+foreach inst [get_cells $writeback_patterns] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {[[$db_inst getMaster] isBlock]} continue
+  $writeback_group addInst $db_inst
+  incr writeback_count
+}
+puts [format "write-back region: %d cells in %.1f to %.1f um, up to %.1f um" $writeback_count \
+  [expr {double($memory_lx - $margin) / $dbu}] [expr {double($memory_ux + $margin) / $dbu}] \
+  [expr {double($lane_bottom) / $dbu}]]
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # --------------------------------------------------------------------------

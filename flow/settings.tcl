@@ -38,12 +38,16 @@ set macro_lefs [list \
   $platform_dir/lef/fakeregfile_128x64.lef \
   $phy_lef]
 
+# The kit holds a later SIMPLE RVT FF view beside the one that matches the
+# other corners. The dates pick one release for every corner.
+set cell_lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+
 # Slow corner only: placement is timed at SS, and hold is left to the tree stage.
 set slow_libs {}
 foreach vt {R L SL} {
   set tag [dict get {R RVT L LVT SL SLVT} $vt]
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_2*.lib.gz]
+  foreach {group date} $cell_lib_dates {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_${date}.lib.gz
   }
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
 }
@@ -57,8 +61,8 @@ lappend slow_libs \
 set fast_libs {}
 foreach vt {R L SL} {
   set tag [dict get {R RVT L LVT SL SLVT} $vt]
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_FF_nldm_2*.lib.gz]
+  foreach {group date} $cell_lib_dates {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_FF_nldm_${date}.lib.gz
   }
   lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_FF_nldm_220123.lib
 }
@@ -84,6 +88,9 @@ set spine_height     50.0
 set link_band_height 65.0
 set sram_halo_x      1.08
 set sram_halo_y      0.54
+
+# A channel of 12 um left 479 router faults at the bank pins and straps.
+set bank_channel_width 8.0
 
 set phy_left         40.0
 set phy_halo         10.0
@@ -111,16 +118,16 @@ set route_adjustment     0.25
 
 set rail_width         0.018
 set strap_width        1.6
+set m9_width           1.6
 set strap_spacing      1.0
 set m8_cut_pitch       0.114
 set stack_cut_pitch    0.114
+set stack_columns      4
 set m8_row_margin      4
 
 # Analysis at SS, with the macro powers of the locked limits.
 set supply_voltage     0.63
 set ir_drop_limit_pct  [env_or LEU_IR_LIMIT_PCT 2.0]
-set m8_resistance      8.4e-3
-set m9_resistance      8.9e-3
 set macro_power_mw     {fakeram_256x128 1.575 fakeregfile_128x64 1.26 fakeram_256x64 0.945 link_phy 28.35}
 
 # --------------------------------------------------------------------------
@@ -136,6 +143,12 @@ set clock_gate_cells   ICGx*
 set clock_gate_padding 4
 set spread_patterns    {u_crossbar.* u_net_memory.*}
 set spread_padding     2
+set writeback_margin   15.0
+set writeback_patterns {
+  u_net_memory.*
+  u_program_load.step_write_q* u_program_load.bank_write_q* u_program_load.bank_copy_q*
+  u_program_load.memory_address_q* u_program_load.memory_data_q* u_program_load.u_memory_gate.*
+}
 
 # --------------------------------------------------------------------------
 # Clock tree
@@ -165,9 +178,16 @@ set hold_margin        10
 
 set route_threads      8
 set route_slack_limit  20
-# A trial route past the overflow gate takes LEU_ROUTE_OVERFLOW_LIMIT.
+# A trial route past the overflow gate takes LEU_ROUTE_OVERFLOW_LIMIT. The
+# reserve bound is 0.2% of the 673,000 gcell edges. Runs that routed clean
+# used the reserve on 101 to 718 edges.
 set route_overflow_limit [env_or LEU_ROUTE_OVERFLOW_LIMIT 0]
+set route_reserve_limit  1400
 set route_iterations   64
+# The repair after routing keeps this share of each limit in hand.
+set eco_slew_margin    10
+set eco_cap_margin     10
+
 # Fill only: decap cells placed after routing can break spacing to the wires.
 set filler_cells {}
 foreach vt {R L SL} {
