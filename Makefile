@@ -17,7 +17,7 @@ SHIFT_SDC := constraints/leu_tile.shift.sdc
 PHY_LEF   := views/link_phy.lef
 PHY_SS    := views/link_phy_ss.lib
 
-.PHONY: all synth counts floorplan place groute cts route gds ir pictures
+.PHONY: all synth counts floorplan place groute cts route eco gds ir pictures
 
 all: groute
 
@@ -85,17 +85,27 @@ $(PNR_DIR)/cts.md5: $(PNR_DIR)/3_groute.odb $(FUNC_SDC) flow/settings.tcl flow/c
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.md5
 	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
 
-# Detailed routing starts only below this many overflowing gcell edges. A
+# Detailed routing starts only below this many gcell edges short of tracks. A
 # trial past the gate sets it on the command line and says so in its record.
 ROUTE_OVERFLOW_LIMIT ?= 0
 
-route: $(PNR_DIR)/6_final.odb
+route: $(PNR_DIR)/5_route.odb
 
 $(PNR_DIR)/route.md5: $(PNR_DIR)/4_cts.odb $(FUNC_SDC) flow/settings.tcl flow/route.tcl
 	$(stamp)
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/route.md5
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.md5
 	LEU_ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) $(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/5_route.log flow/route.tcl
+
+# Repair on the extracted wires of the routed database, incremental reroute
+# and fill
+eco: $(PNR_DIR)/6_final.odb
+
+$(PNR_DIR)/eco.md5: $(PNR_DIR)/5_route.odb $(FUNC_SDC) flow/settings.tcl flow/eco.tcl
+	$(stamp)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/eco.md5
+	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/6_eco.log flow/eco.tcl
 
 gds: $(PNR_DIR)/6_final.gds
 
@@ -109,6 +119,61 @@ pictures: $(PNR_DIR)/3_groute.odb
 	LEU_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/pictures.tcl
 	python3 flow/congestion_map.py $(PNR_DIR)/3_groute.guide $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(PNR_DIR)/3_groute_congestion.png --window spine 0 145 368.064 207 --window link_band 0 0 368.064 72
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+.PHONY: equivalence equivalence-synth equivalence-bad
+
+LEC_DIR := build/lec
+
+equivalence: $(PNR_DIR)/6_final.odb $(SYNTH_DIR)/leu_tile.v
+	$(LEC_RUN) $(FILE_LIST) $(SYNTH_DIR) $(PHY_SS) $(PNR_DIR)/6_final.v $(LEC_DIR)/final
+
+equivalence-synth: $(SYNTH_DIR)/leu_tile.v
+	$(LEC_RUN) $(FILE_LIST) $(SYNTH_DIR) $(PHY_SS) $(SYNTH_DIR)/leu_tile.v $(LEC_DIR)/synth_netlist
+
+# A copy of the final netlist with one sequencer AND made an OR must fail.
+equivalence-bad: $(PNR_DIR)/6_final.odb $(SYNTH_DIR)/leu_tile.v
+	mkdir -p $(LEC_DIR)/bad
+	python3 tests/cases/lec_bad/swap_gate.py $(PNR_DIR)/6_final.v $(LEC_DIR)/bad/6_final_swapped.v
+	! $(LEC_RUN) $(FILE_LIST) $(SYNTH_DIR) $(PHY_SS) $(LEC_DIR)/bad/6_final_swapped.v $(LEC_DIR)/bad/run
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: views
+
+VIEWS_DIR := build/views
+VIEWS_SDC := $(VIEWS_DIR)/leu_tile.views.sdc
+VIEWS_TCL := flow/settings.tcl flow/views.tcl
+VIEWS_ENV := LEU_BUILD=$(PNR_DIR) LEU_VIEWS=$(VIEWS_DIR)
+
+views: $(addprefix $(VIEWS_DIR)/leu_tile,.lef .v .sdc .spef .gds _ss.lib _tt.lib _ff.lib)
+
+# The timing models are written without the driving cell, which they would
+# otherwise count into every arc.
+$(VIEWS_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+# One session a corner, with only that corner's libraries loaded
+$(VIEWS_DIR)/leu_tile_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_SDC) views/link_phy_%.lib $(VIEWS_TCL)
+	LEU_VIEW=$* LEU_SDC=$(VIEWS_SDC) $(VIEWS_ENV) $(PNR) -log $(VIEWS_DIR)/$*.log flow/views.tcl
+
+$(VIEWS_DIR)/leu_tile.lef $(VIEWS_DIR)/leu_tile.v $(VIEWS_DIR)/leu_tile.sdc &: $(PNR_DIR)/6_final.odb $(FUNC_SDC) $(PHY_LEF) $(VIEWS_TCL)
+	@mkdir -p $(VIEWS_DIR)
+	LEU_VIEW=abstract LEU_SDC=$(FUNC_SDC) $(VIEWS_ENV) $(PNR) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
+
+$(VIEWS_DIR)/leu_tile.spef: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/6_final.spef $@
+
+$(VIEWS_DIR)/leu_tile.gds: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ============================================================================
 # Checks
@@ -126,7 +191,25 @@ ci:
 .PHONY: reset-x
 
 reset-x:
-	SIM="$(SIM)" tests/reset_x.sh
+	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" tests/reset_x.sh
+
+# Clock skew, insertion delay, SRAM clock lead and PHY clock pin, one corner
+# a session
+.PHONY: clocks
+
+CLOCK_DIR := build/clocks
+
+clocks: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(CLOCK_DIR)
+	LEU_CORNER=slow LEU_CLOCK_DIR=$(CLOCK_DIR) $(LAYOUT_ENV) $(PNR) -log $(CLOCK_DIR)/clock_report_slow.log flow/clock_report.tcl
+	LEU_CORNER=fast LEU_CLOCK_DIR=$(CLOCK_DIR) $(LAYOUT_ENV) $(PNR) -log $(CLOCK_DIR)/clock_report_fast.log flow/clock_report.tcl
+	python3 tests/check_clock.py $(CLOCK_DIR)
+
+# Scan shift through every chain of the final netlist
+.PHONY: scan-shift
+
+scan-shift: $(PNR_DIR)/6_final.odb
+	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" tests/scan_shift.sh
 
 # ============================================================================
 # Sign-off

@@ -1,5 +1,5 @@
 # ==========================================================================
-# route.tcl : global and detailed route, fill, extracted timing
+# route.tcl : global and detailed route
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -59,21 +59,34 @@ estimate_parasitics -global_routing
 # Gate to detailed route
 # --------------------------------------------------------------------------
 
-# The report lists each gcell edge over capacity, and no file means none.
-set overflow_edges 0
+# The report lists each gcell edge over its derated capacity, which keeps
+# the reserve of the layer adjustment for the detailed router, and no file
+# means none. An edge is short of tracks only when its usage passes the full
+# capacity as well. Detailed routing starts only with no edge short of tracks
+# and the reserve in use on at most route_reserve_limit edges.
+set reserve_edges 0
+set short_edges   0
 if {[file exists $congestion_report]} {
   set report [open $congestion_report]
-  set overflow_edges [regexp -all {violation type} [read $report]]
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
+    incr reserve_edges
+    if {$usage > floor($capacity / (1.0 - $route_adjustment))} {
+      incr short_edges
+    }
+  }
   close $report
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set global_setup [sta::worst_slack -max]
 set global_hold  [sta::worst_slack -min]
-puts [format "global route: %d gcell edges over capacity, slack %.1f ps setup, %.1f ps hold" \
-  $overflow_edges $global_setup $global_hold]
-if {$overflow_edges > $route_overflow_limit} {
-  error "global route leaves $overflow_edges gcell edges over capacity"
+puts [format "global route: %d gcell edges short of tracks, %d in the reserve, slack %.1f ps setup, %.1f ps hold" \
+  $short_edges $reserve_edges $global_setup $global_hold]
+if {$short_edges > $route_overflow_limit} {
+  error "global route leaves $short_edges gcell edges short of tracks"
+}
+if {$reserve_edges > $route_reserve_limit} {
+  error "global route uses the reserve on $reserve_edges gcell edges, more than $route_reserve_limit"
 }
 if {$global_setup < -$route_slack_limit || $global_hold < -$route_slack_limit} {
   error [format "global route slack %.1f ps setup, %.1f ps hold, beyond %.1f ps" \
@@ -100,50 +113,3 @@ puts "detailed route: [expr {[clock seconds] - $route_start}] s"
 
 write_db  $build_dir/5_route.odb
 write_def $build_dir/5_route.def
-
-# --------------------------------------------------------------------------
-# Fill
-# --------------------------------------------------------------------------
-
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-write_db  $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-
-# --------------------------------------------------------------------------
-# Extracted timing
-# --------------------------------------------------------------------------
-
-# Extraction drops the router's patches, so it follows the last write. ASAP7
-# has one set of rules, read into both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
-
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-foreach corner {slow fast} {
-  puts "== timing at $corner"
-  report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
-  report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
-}
-report_clock_skew -setup -digits 1
-
-# PHY paths, transmit into its pins and receive from them
-foreach corner {slow fast} {
-  puts "== phy paths at $corner"
-  report_checks -path_delay min_max -corner $corner -to [get_pins $phy_instance/tx*] -format end -digits 1
-  report_checks -path_delay min_max -corner $corner -through [get_pins $phy_instance/rx*] -format end -digits 1
-}
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $build_dir/6_final_paths.rpt
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $build_dir/6_final_paths.rpt

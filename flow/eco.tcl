@@ -1,0 +1,145 @@
+# ==========================================================================
+# eco.tcl : repair on extracted wires, reroute, fill
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $route_threads
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+set constraints_file $sdc_file
+read_sdc $constraints_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_placement_padding -masters [get_lib_cells $clock_gate_cells] \
+  -left $clock_gate_padding -right $clock_gate_padding
+
+# Extraction drops the router's patches, so it never runs on a database that
+# is written afterwards. ASAP7 has one set of rules, read into both corners.
+define_process_corner -ext_model_index 0 X
+proc extract_both {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# --------------------------------------------------------------------------
+# Violations on the routed wires
+# --------------------------------------------------------------------------
+
+extract_both $build_dir/5_route.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > $build_dir/5_route_electrical.rpt
+set routed_slew_misses [sta::max_slew_violation_count]
+set routed_cap_misses  [sta::max_capacitance_violation_count]
+puts "routed: $routed_slew_misses slew and $routed_cap_misses capacitance violations"
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# The repair prices its own changes on global route wires, while every
+# untouched net keeps its extracted values.
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes \
+  -max_utilization $max_utilization
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route \
+  -output_drc $build_dir/6_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [concat $filler_cells $tap_master] $build_dir/6_final.v
+
+# --------------------------------------------------------------------------
+# Extracted timing
+# --------------------------------------------------------------------------
+
+extract_both $build_dir/6_final.spef
+
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+foreach corner {slow fast} {
+  puts "== timing at $corner"
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > $build_dir/6_final_electrical.rpt
+puts "final: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# --------------------------------------------------------------------------
+# Summary for the checks
+# --------------------------------------------------------------------------
+
+# A signal net with two or more terminals and no wire is unrouted.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$terminals >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set router_violations 0
+if {[file exists $build_dir/6_eco_drc.rpt]} {
+  set report [open $build_dir/6_eco_drc.rpt]
+  set router_violations [regexp -all {violation type} [read $report]]
+  close $report
+}
+set summary [open $build_dir/6_final_summary.txt w]
+puts $summary "unrouted_nets      $unrouted"
+puts $summary "router_violations  $router_violations"
+puts $summary [format "setup_wns_ps       %.1f" [sta::worst_slack -max]]
+puts $summary [format "hold_wns_ps        %.1f" [sta::worst_slack -min]]
+puts $summary "slew_violations    [sta::max_slew_violation_count]"
+puts $summary "cap_violations     [sta::max_capacitance_violation_count]"
+close $summary
+
+# PHY paths, transmit into its pins and receive from them
+foreach corner {slow fast} {
+  puts "== phy paths at $corner"
+  report_checks -path_delay min_max -corner $corner -to [get_pins $phy_instance/tx*] -format end -digits 1
+  report_checks -path_delay min_max -corner $corner -through [get_pins $phy_instance/rx*] -format end -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build_dir/6_final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $build_dir/6_final_paths.rpt
