@@ -1,5 +1,5 @@
 # ==========================================================================
-# ir_drop.tcl : static IR drop of the placed grid at SS
+# ir_drop.tcl : static IR drop of the grid at SS
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -12,12 +12,36 @@ foreach lib $slow_libs {
 }
 read_db $build_dir/$stage.odb
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
 
-# The platform gives M8 and M9 no resistance (PSM-0021), so they take the
-# values of the extraction rules.
-set_layer_rc -layer M8 -resistance $m8_resistance
-set_layer_rc -layer M9 -resistance $m9_resistance
+# --------------------------------------------------------------------------
+# Sheet resistances
+# --------------------------------------------------------------------------
+
+# The platform's RC values are per micron of minimum-width wire, and the
+# grid analysis takes them per square and per cut. M8 and M9, which the
+# platform leaves out, take the value of M7, which has the same pitch class.
+set tech [ord::get_db_tech]
+set rc_channel [open $platform_dir/setRC.tcl]
+set rc_text [read $rc_channel]
+close $rc_channel
+foreach {line layer_name kilohms} [regexp -all -inline {set_layer_rc -layer (M\d) -resistance (\S+)} $rc_text] {
+  set layer [$tech findLayer $layer_name]
+  set sheet($layer_name) [expr {$kilohms * 1000.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron]}]
+}
+foreach {line via_name kilohms} [regexp -all -inline {set_layer_rc -via (V\d) -resistance (\S+)} $rc_text] {
+  set sheet($via_name) [expr {$kilohms * 1000.0}]
+}
+foreach layer_name {M8 M9} {
+  set sheet($layer_name) $sheet(M7)
+}
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  if {![info exists sheet($name)]} {
+    error "no resistance for $name in $platform_dir/setRC.tcl"
+  }
+  [$tech findLayer $name] setResistance $sheet($name)
+}
+puts [format "sheet resistance (ohm): M1 %.3f, M2 %.3f, M7 %.3f, M8 and M9 %.3f, V8 %.1f" \
+  $sheet(M1) $sheet(M2) $sheet(M7) $sheet(M9) $sheet(V8)]
 
 # --------------------------------------------------------------------------
 # Supplies and macro powers
