@@ -85,9 +85,9 @@ $(PNR_DIR)/cts.md5: $(PNR_DIR)/3_groute.odb $(FUNC_SDC) flow/settings.tcl flow/c
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.md5
 	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
 
-# Detailed routing starts only below this many gcell edges short of tracks. A
-# trial past the gate sets it on the command line and says so in its record.
-ROUTE_OVERFLOW_LIMIT ?= 0
+# A trial past the overflow gate of the routing stage sets this on the command
+# line and says so in its record. Empty keeps the stage's own limit.
+ROUTE_OVERFLOW_LIMIT ?=
 
 route: $(PNR_DIR)/5_route.odb
 

@@ -57,7 +57,7 @@ puts "routed: $routed_slew_misses slew and $routed_cap_misses capacitance violat
 # untouched net keeps its extracted values.
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes \
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_passes \
   -max_utilization $max_utilization
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

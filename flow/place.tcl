@@ -74,6 +74,14 @@ puts [format "write-back region: %d cells in %.1f to %.1f um, up to %.1f um" $wr
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Legalization treats a region as a fence for every other cell, and kept the
+# clock taps of the banks 30 um from their pins, at the foot of the lane
+# channels, where their wires dropped 18.5 mV on the short channel rails. The
+# region has done its work once the cells are spread, so it goes before any
+# cell is added or moved.
+odb::dbGroup_destroy $writeback_group
+odb::dbRegion_destroy $writeback_region
+
 # --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------

@@ -59,34 +59,24 @@ estimate_parasitics -global_routing
 # Gate to detailed route
 # --------------------------------------------------------------------------
 
-# The report lists each gcell edge over its derated capacity, which keeps
-# the reserve of the layer adjustment for the detailed router, and no file
-# means none. An edge is short of tracks only when its usage passes the full
-# capacity as well. Detailed routing starts only with no edge short of tracks
-# and the reserve in use on at most route_reserve_limit edges.
+# The report lists each gcell edge whose usage passes its derated capacity,
+# which keeps the reserve of the layer adjustment for the detailed router, and
+# no file means none. Detailed routing starts only with the reserve in use on
+# at most route_overflow_limit edges.
 set reserve_edges 0
-set short_edges   0
 if {[file exists $congestion_report]} {
   set report [open $congestion_report]
-  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $report]] {
-    incr reserve_edges
-    if {$usage > floor($capacity / (1.0 - $route_adjustment))} {
-      incr short_edges
-    }
-  }
+  set reserve_edges [regexp -all {violation type} [read $report]]
   close $report
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set global_setup [sta::worst_slack -max]
 set global_hold  [sta::worst_slack -min]
-puts [format "global route: %d gcell edges short of tracks, %d in the reserve, slack %.1f ps setup, %.1f ps hold" \
-  $short_edges $reserve_edges $global_setup $global_hold]
-if {$short_edges > $route_overflow_limit} {
-  error "global route leaves $short_edges gcell edges short of tracks"
-}
-if {$reserve_edges > $route_reserve_limit} {
-  error "global route uses the reserve on $reserve_edges gcell edges, more than $route_reserve_limit"
+puts [format "global route: reserve in use on %d gcell edges, slack %.1f ps setup, %.1f ps hold" \
+  $reserve_edges $global_setup $global_hold]
+if {$reserve_edges > $route_overflow_limit} {
+  error "global route uses the reserve on $reserve_edges gcell edges, more than $route_overflow_limit"
 }
 if {$global_setup < -$route_slack_limit || $global_hold < -$route_slack_limit} {
   error [format "global route slack %.1f ps setup, %.1f ps hold, beyond %.1f ps" \

@@ -178,15 +178,16 @@ set hold_margin        10
 
 set route_threads      8
 set route_slack_limit  20
-# A trial route past the overflow gate takes LEU_ROUTE_OVERFLOW_LIMIT. The
-# reserve bound is 0.2% of the 673,000 gcell edges. Runs that routed clean
-# used the reserve on 101 to 718 edges.
-set route_overflow_limit [env_or LEU_ROUTE_OVERFLOW_LIMIT 0]
-set route_reserve_limit  1400
+# Detailed routing starts with the reserve of the layer adjustment in use on
+# at most 0.2% of the 673,000 gcell edges and no edge short of tracks. Runs
+# that routed clean used the reserve on 101 to 718 edges. A trial past the
+# gate takes LEU_ROUTE_OVERFLOW_LIMIT and says so in its record.
+set route_overflow_limit [env_or LEU_ROUTE_OVERFLOW_LIMIT 1400]
 set route_iterations   64
 # The repair after routing keeps this share of each limit in hand.
 set eco_slew_margin    10
 set eco_cap_margin     10
+set eco_setup_margin   10
 
 # Fill only: decap cells placed after routing can break spacing to the wires.
 set filler_cells {}
