@@ -101,3 +101,12 @@ from   = ["hrst_n"]
 to     = ["u_host_reset_sync.stage1_q"]
 modes  = ["func"]
 reason = "asynchronous host reset, sampled by its own synchronizer"
+
+# Hand-off views, rebuilt by make views
+[[rebuilt]]
+committed = "views/leu_tile.lef"
+built     = "build/views/leu_tile.lef"
+
+[[rebuilt]]
+committed = "views/leu_tile_*.lib"
+built     = "build/views/leu_tile_*.lib"
