@@ -43,10 +43,12 @@ proc extract_both {spef} {
 extract_both $build_dir/5_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+unset_case_analysis [get_ports {scan_en scan_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   > $build_dir/5_route_electrical.rpt
 set routed_slew_misses [sta::max_slew_violation_count]
 set routed_cap_misses  [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 puts "routed: $routed_slew_misses slew and $routed_cap_misses capacitance violations"
 
 # --------------------------------------------------------------------------
@@ -55,8 +57,12 @@ puts "routed: $routed_slew_misses slew and $routed_cap_misses capacitance violat
 
 # The repair prices its own changes on global route wires, while every
 # untouched net keeps its extracted values.
+# Case analysis hides the slew of the scan enable and reset bypass nets,
+# which sign-off still judges, so they are repaired with it off.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $setup_passes \
   -max_utilization $max_utilization
 unset_case_analysis [get_ports scan_en]
@@ -101,9 +107,13 @@ foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 1
   report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 1
 }
+unset_case_analysis [get_ports {scan_en scan_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   > $build_dir/6_final_electrical.rpt
-puts "final: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+set final_slew_misses [sta::max_slew_violation_count]
+set final_cap_misses  [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+puts "final: $final_slew_misses slew and $final_cap_misses capacitance violations"
 
 # --------------------------------------------------------------------------
 # Summary for the checks
@@ -129,8 +139,8 @@ puts $summary "unrouted_nets      $unrouted"
 puts $summary "router_violations  $router_violations"
 puts $summary [format "setup_wns_ps       %.1f" [sta::worst_slack -max]]
 puts $summary [format "hold_wns_ps        %.1f" [sta::worst_slack -min]]
-puts $summary "slew_violations    [sta::max_slew_violation_count]"
-puts $summary "cap_violations     [sta::max_capacitance_violation_count]"
+puts $summary "slew_violations    $final_slew_misses"
+puts $summary "cap_violations     $final_cap_misses"
 close $summary
 
 # PHY paths, transmit into its pins and receive from them

@@ -160,7 +160,12 @@ foreach inst $banks {
 }
 
 set group_width [expr {2 * $pair_width}]
-set group_x     [snap_x [expr {($core_lx + $core_ux - $group_width) / 2}]]
+# The import bank stands against the PHY halo and faces bank 0 across a
+# channel at least as wide as the pairs' own. A narrower gap had no M9 pair
+# over its rows, and the grid fed them with straps 0.1 um wide and 60 nm
+# apart, which the deck rejects (M9.S.5).
+set import_ux   [expr {[snap_x $halo_ux] + $bank_width}]
+set group_x     [snap_x [expr {max(($core_lx + $core_ux - $group_width) / 2, $import_ux + $bank_channel)}]]
 foreach index {0 1 2 3} {
   set inst [dict get $bank_by_index $index]
   set pair_x [expr {$group_x + ($index / 2) * $pair_width}]

@@ -92,7 +92,7 @@ set sram_halo_y      0.54
 # A channel of 12 um left 479 router faults at the bank pins and straps.
 set bank_channel_width 8.0
 
-set phy_left         40.0
+set phy_left         36.0
 set phy_halo         10.0
 
 set tap_master       TAPCELL_ASAP7_75t_R
