@@ -48,7 +48,7 @@ R3    Eight pods with 13 to 14 um channels were       High    Channel fixed at 1
       371.5 to 379.5 um wide, more than the 366 um            script. The outline is derived from the pods    ``tests/check_floorplan.py``
       core that 56% at 1.25:1 gave, and the band              and bands (about 368 x 295 um) and utilization
       stack took its whole height.                            is reported against 56% (plan 4).
-R4    The sequencer SRAM and five banks at the spine  High    Memories and merge moved to the centre of the   Run records r02 and r03
+R4    The sequencer SRAM and five banks at the spine  High    Memories and merge moved to the centre of the   Run records r02, r03, r06
       centre (at least 58.5 um wide) covered the              link band, the PHY to about x = 40 to 130 um,   (density, bank read and
       channel mouths of lanes 3, 4, 11 and 12. The            and a write register stage added (write at      write-back slack),
       rows left there needed about 96% density,               edge 8, seen from step s+6) (plan 3, 4).        ``+test=loop``
@@ -70,11 +70,29 @@ R7    The cell ceiling of 160,000 admits a            Med.    None to the limit,
       120,000-cell netlist, which the build machine           synthesis settings. The sizing rule lowers
       cannot sign off in one level (about 110,000             ``LANES`` above about 110,000 cells (plan
       cells).                                                 2.2).
-R8    The SRAM clock lead of 50 to 100 ps shrinks at  Low     None to the design. The lead, the hold slack    First clock-tree run record
+R8    The SRAM clock lead of 50 to 100 ps shrinks at  Low     None to the design. The lead, the hold slack    Run records r04, r06,
       FF, which leaves 2 to 18 ps of hold margin at           at SRAM inputs and the hold buffers there are
-      SRAM inputs (est.). This is marginal but does           measured at SS and FF after the first clock
+      SRAM inputs (est.). This is marginal but does           measured at SS and FF after the first clock     ``make clocks``
       not fail.                                               tree (plan 6).
 ====  ==============================================  ======  ==============================================  ============================
+
+The write-back merge of R4 was found in the spine after the first routing,
+because the placer pulled it towards the lanes. A placement region now holds
+it beside the banks (record r06).
+
+The measurements for R8 on the final layout of record r06 are listed below.
+The lead is outside 50 to 100 ps at 18 of the 43 SRAM clock pins at SS, so
+the fix in the plan is not yet fully met. Hold at the SRAM inputs is met at both
+corners, with hold buffers on those inputs.
+
+====================================  =============  =============
+Figure                                SS             FF
+====================================  =============  =============
+SRAM clock lead, min / mean / max     -58.2 / 50.5   -26.3 / 26.6
+(ps)                                  / 115.2        / 64.9
+Worst hold slack at SRAM inputs (ps)  77.6           19.1
+Hold buffers on SRAM inputs           333 of 2,845   333 of 2,845
+====================================  =============  =============
 
 3 Further cases
 ===============

@@ -192,7 +192,7 @@ Spine            about 50     Relay registers, select registers and slot multipl
                               at each channel mouth, load unit, control registers,
                               host side of the register port at the left end
 Lower lanes      84           Lanes 8 to 15, channels open upward onto the spine
-Link band        about 65     PHY at the bottom edge (about x = 40 to 130 um) with its
+Link band        about 65     PHY at the bottom edge (about x = 36 to 126 um) with its
                               halo and its registers just above, import bank beside
                               it, sequencer SRAM, local banks and merge at the centre
 ===============  ===========  ==========================================================
@@ -223,6 +223,11 @@ script finds them by master and instance name and derives every position
 from the outline. The SRAMs obstruct M1 to M4, so M5 to M7 are free above
 them.
 
+The four local banks stand in two facing pairs with an 8 um channel each,
+and the pairs stand back to back one site (0.064 um) apart. At 0.01 um the
+router left spacing faults on M1 to M3 between the pairs, and a channel of
+12 um left 479 faults at the bank pins and supply straps.
+
 4.3 Utilization
 ---------------
 
@@ -246,6 +251,23 @@ The PHY keeps a 10 um hard placement halo with no cells. Its LEF obstructs
 M1 to M7 over the whole outline, so only M8 and M9 cross it. Its transmit
 and receive registers are placed in the row just above the halo, 10 to 20 um
 from its pins.
+
+The PHY stands at the place nearest x = 36 um, on the site and M5 track
+grids, whose middle lies on an M9 supply pair (section 9). That is
+x = 36.288 um, so the PHY spans 36.288 to 126.288 um. The import bank stands
+against its halo and faces bank 0 across 14.6 um. At x = 47.952 um, the
+pair nearest 40 um, only 2.9 um were left there, and the grid fed those rows
+with straps 0.1 um wide and 60 nm apart, which the deck rejects (M9.S.5).
+
+The destination and write registers, the write-back merge and the load
+unit's link band copy are held in a region over the link band during global
+placement, from 15 um left of the banks to 15 um right of the sequencer SRAM.
+Left free, the placer put the merge in the spine, and the 512 bank write
+wires then climbed the two centre channels of the lower band beside the bank
+bus, which raised the global-route overflow from 121 to 2,137 tracks. The
+region is removed once the cells are spread, because legalization treats it
+as a fence for every other cell and placed the banks' clock taps 30 um from
+their pins.
 
 The bank bus rises from the banks at the centre of the link band over the
 two centre pods of the lower band (lanes 11 and 12) on M5 and M7, and is
@@ -372,6 +394,21 @@ internal insertion delay. Its clock pin is therefore balanced to the
 transmit and receive registers, with no offset for the internal delay, and
 the 30 ps skew of section 5.2 is the allowance between them.
 
+The project's clock check reads the routed layout with one corner loaded at
+a time and judges the targets listed below. Insertion delay is reported at
+both corners for chip integration, without a limit.
+
+=====================================  =====================  ==========
+Figure                                 Target                 Corner
+=====================================  =====================  ==========
+PHY clock pin against the mean of its  within 30 ps           SS and FF
+transmit and receive registers
+SRAM clock pin ahead of the mean of    50 to 100 ps           SS
+the registers that feed it
+Spread of register clock arrival,      at most 68 ps (10% of  SS
+each clock                             the period)
+=====================================  =====================  ==========
+
 7 Resets
 ========
 
@@ -445,6 +482,20 @@ Rails on M1 and M2 follow the rows. Straps on M8 (horizontal) and M9
 SRAMs' M4 supply pins. M9 crosses the PHY's M8 supply pins along its top
 edge.
 
+M9 straps are 1.6 um wide with 1 um between the two nets of a pair, and the
+pairs repeat at a quarter of the pod pitch (11.367 um), one centred on each
+lane channel. Each via stack has at most four cuts across the strap, which
+keeps its M7 pads at 0.374 um, within the 640 nm maximum width of M7, and its
+M5 pads off the forbidden even multiples of the M5 minimum width. Stacks of
+14 cuts left 6,423 M7 width markers in the deck.
+
+The drop analysis draws the PHY's whole 45 mA at the middle of each of its
+M8 pins. With the PHY placed midway between two pairs, the current crossed
+3.5 um of its own pin to the nearest strap and the pins dropped 28.7 mV. The
+PHY is therefore placed with its middle on a pair (section 4.4), 0.215 um
+from the pair's centre, so that each strap of that pair lies within 0.8 um
+of the middle.
+
 Static drop at SS must stay within 2% of 0.63 V, that is 12.6 mV, on each
 rail (VDD and VSS). This is the tile's own share, counted from its top
 supply layer. The macro currents used for the analysis are listed below.
@@ -492,7 +543,44 @@ Python reference model. The run that covers each design review finding is
 named in "Dawn-LEU tile: design review".
 
 The workload run prints ``FIGURE sop_per_cycle N``, the lane results produced
-per cycle while running, which must be at least ``LANES`` (16). A scan shift
-simulation through every chain and a four-state reset simulation, in which no
-control output is unknown after reset, are the project's own checks beside
-sign-off.
+per cycle while running, which must be at least ``LANES`` (16).
+
+The project's own checks beside sign-off are listed below. Each has been
+seen to fail on the bad input named.
+
+==============================  =============================================  ==========================
+Check                           What it judges                                 Bad input
+==============================  =============================================  ==========================
+``tests/scan_shift.sh``         Every scan flop in one chain, each chain       ``tests/cases/scan_bad``
+                                traced in its listed order, and a random
+                                stream shifted through all 17 chains of the
+                                routed netlist in shift mode
+``tests/reset_x.sh``            No control output unknown after the power-up   ``tests/cases/reset_bad``
+                                reset, in four states
+``tests/check_clock.py``        The clock targets of section 6                 ``tests/cases/clock_bad``
+``flow/ir_drop.tcl``            Static drop per rail and at the PHY supply     a limit of 0.5%
+                                pins, within 2%
+``tests/check_floorplan.py``    Outline, utilization, halo and keep-out, pin   ``tests/cases/floorplan_bad``,
+                                sides, macro orientation, routing layers and   ``chain_bad``
+                                chains
+``tests/check_vt.py``           SLVT share at most 28%                         ``tests/cases/vt_bad``
+``tests/check_route.py``        No unrouted net, and no router violation,      ``tests/cases/route_bad``
+                                negative slack or electrical violation that
+                                ``signoff/pending`` does not list
+==============================  =============================================  ==========================
+
+The routed netlist is also proved equal to the RTL by the equivalence tool
+(``make equivalence``, see ``tools/README.rst``), with ``scan_en`` and
+``scan_mode`` held at 0.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``87ce482``, the last change to ``rtl/``. The
+runs since then changed only the floorplan, the grid, placement and the
+stages after it, and none called for an RTL change. Line and branch coverage
+of the testbench at freeze is 100% and 97.9% (sign-off run r05), against a
+floor of 90%, and CI runs the coverage check from freeze on. The outline of
+368.064 x 298.350 um is fixed with it. Any later RTL change needs a reason
+from a report, a review finding or a failing test, and is recorded in
+``runs/``.
