@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+opened=0
 jobs="${CI_JOBS:-4}"
 
 step() {
@@ -16,6 +17,25 @@ step() {
     if "$@"; then
         echo "=== $name: pass"
         passed=$((passed + 1))
+    else
+        echo "=== $name: FAIL"
+        failed=$((failed + 1))
+    fi
+}
+
+# A check of the project's own whose miss stands in signoff/pending under its
+# key is reported as open, and every other failure fails the run.
+pending_step() {
+    local key="$1"
+    local name="$2"
+    shift 2
+    echo "=== $name"
+    if "$@"; then
+        echo "=== $name: pass"
+        passed=$((passed + 1))
+    elif grep -q "^$key[[:space:]]" signoff/pending; then
+        echo "=== $name: OPEN, listed in signoff/pending as $key"
+        opened=$((opened + 1))
     else
         echo "=== $name: FAIL"
         failed=$((failed + 1))
@@ -33,22 +53,35 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# Function
-step "lock, design, bench, mutants" signoff_step build/ci/function --only lock,design,bench,mutants
+# Function, with coverage from the RTL freeze on
+step "lock, design, bench, mutants, coverage" \
+    signoff_step build/ci/function --only lock,design,bench,mutants,coverage
 
-# Views
-step "PHY views"  python3 tests/check_phy_views.py views/
+# Views and resets
+step "PHY views"        python3 tests/check_phy_views.py views/
 step "four-state reset" make reset-x
 
-# Flow at full size
+# Flow at full size to placement
 step "synthesis"  make synth
 step "SLVT share" python3 tests/check_vt.py build/synth/leu_tile.v
 step "floorplan"  make floorplan
 step "placement"  make place
 step "early sign-off on the placed DEF" signoff_step build/ci/early --early build/pnr/2_place.def
-step "global route"  make groute
+step "global route"         make groute
 step "IR drop at placement" make ir
 step "floorplan and scan targets" python3 tests/check_floorplan.py --require-chains build/pnr/2_place.def
 
-echo "$passed passed, $failed failed"
+# Clock tree, detailed route and the repair after it
+step "clock tree" make cts
+step "detailed route and repair" make eco
+step "routed layout against the pending list" python3 tests/check_route.py build/pnr/6_final_summary.txt
+step "equivalence of the routed netlist" make equivalence
+step "scan shift through every chain" make scan-shift
+pending_step clocks "clock skew, SRAM lead and PHY clock pin" make clocks
+
+# Hand-off views against the committed ones
+step "hand-off views" make views
+step "committed views" signoff_step build/ci/rebuilt --only rebuilt
+
+echo "$passed passed, $opened open, $failed failed"
 [ "$failed" -eq 0 ]
