@@ -17,7 +17,7 @@ SHIFT_SDC := constraints/leu_tile.shift.sdc
 PHY_LEF   := views/link_phy.lef
 PHY_SS    := views/link_phy_ss.lib
 
-.PHONY: all synth counts floorplan place groute cts route eco gds ir pictures
+.PHONY: all synth counts floorplan place groute cts route eco gds ir pictures pictures-routed
 
 all: groute
 
@@ -114,6 +114,10 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/gds.py
 
 ir: $(PNR_DIR)/2_place.odb
 	$(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/ir_drop.log flow/ir_drop.tcl
+
+# The routed tile without fill and standard cells (doc/images/routed.png)
+pictures-routed: $(PNR_DIR)/6_final.odb
+	LEU_BUILD=$(PNR_DIR) LEU_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit flow/pictures.tcl
 
 pictures: $(PNR_DIR)/3_groute.odb
 	LEU_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/pictures.tcl

@@ -18,6 +18,21 @@ set die   [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 
 # --------------------------------------------------------------------------
+# Routed wiring
+# --------------------------------------------------------------------------
+
+# A routed stage gets pictures of its wiring alone. Fill and standard cells
+# cover the wires, so they are left out, and the M9 straps stay in view.
+if {[regexp {^[56]_} $stage]} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  save_image -resolution 0.25 $build_dir/${stage}_routing.png
+  save_image -resolution 0.5 $build_dir/${stage}_routing_small.png
+  save_image -resolution 0.02 -area [list 150 0 210 40] $build_dir/${stage}_routing_banks.png
+  exit
+}
+
+# --------------------------------------------------------------------------
 # Whole tile and link band
 # --------------------------------------------------------------------------
 
@@ -39,14 +54,3 @@ save_image -resolution 0.25 {*}$density $build_dir/${stage}_density.png
 save_image -resolution 0.1 -area [list 0 145 $width 207] {*}$density $build_dir/${stage}_density_spine.png
 save_image -resolution 0.1 -area [list 0 0 $width 72] {*}$density $build_dir/${stage}_density_link_band.png
 
-# --------------------------------------------------------------------------
-# Routed wiring
-# --------------------------------------------------------------------------
-
-# The M8 and M9 straps cover the signal wires, so only they are left out. The
-# routed DEF before fill shows the wires best.
-if {[regexp {^[56]_} $stage]} {
-  set straps_hidden [list -display_option [list Layers/M8 false] -display_option [list Layers/M9 false]]
-  save_image -resolution 0.25 {*}$straps_hidden $build_dir/${stage}_routing.png
-  save_image -resolution 0.02 -area [list 150 0 210 40] {*}$straps_hidden $build_dir/${stage}_routing_banks.png
-}
