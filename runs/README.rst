@@ -21,4 +21,15 @@ r04     acff47c     glob. route                                     577         
 r04     acff47c     clock tree   -0.7       -0.001       +9.2
 r04     acff47c     routed       +12.6      0            +10.1                3      1,129,342 um wire
 r05     87ce482     sign-off     +15.2      0            +3.1                        func SS setup, FF hold
+r06e    0e3eb77     routed       +34.1      0            +11.9      115       0      PHY on an M9 pair
+r06h    9363563     routed       +11.7      0            +13.3      385       0      region lifted
+r07     ab13dc6     sign-off                                                  1      M9.S.5; stopped early
+r06i    378de4b     routed       +15.1      0            +12.7      109       0      59,612 cells, 56%
+r08     29fb4dd     sign-off     +17.5      0            +1.8                 0      ir: VSS 2.04% (2%)
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
+
+From run r06 on, the overflow column gives the gcell edges whose usage passes
+the capacity less the 25% reserve, after the tree. The router reported no edge
+short of tracks in any of those runs. The DRC column gives the router's
+violations after routing, and the deck's markers outside the stock classes
+for a sign-off run.
