@@ -110,3 +110,9 @@ built     = "build/views/leu_tile.lef"
 [[rebuilt]]
 committed = "views/leu_tile_*.lib"
 built     = "build/views/leu_tile_*.lib"
+
+# Outline, fixed at the RTL freeze (368.064 x 298.350 um)
+[[goal]]
+figure = "die_area_um2"
+min    = 109800
+max    = 109820
