@@ -64,3 +64,9 @@ macro_mw.link_phy = 28.35
 [[goal]]
 figure = "bench_sop_per_cycle"
 min = 16
+
+# Outline fixed at RTL freeze: 368.064 x 298.350 um at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 108700
+max = 110920
