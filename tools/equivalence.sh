@@ -6,7 +6,8 @@
 # Usage: equivalence.sh [--threads N] [--wall SECONDS] FILE_LIST SYNTH_DIR PHY_LIB NETLIST WORK_DIR
 #
 # Exit 0 when eqcheck proves the netlist equal to the RTL, 1 when it finds a
-# difference, 2 for anything else (refused input, no answer, time-out, crash).
+# difference and reports where, 2 for anything else (refused input, no
+# answer, time-out, crash).
 set -u
 
 threads=4
@@ -60,7 +61,8 @@ work=$(realpath -m "$5")
 input=$work/in
 rm -rf "$input"
 mkdir -p "$input"
-rm -f "$work/report.json" "$work/eqcheck.log" "$work/eqcheck.out" "$work/job.yaml"
+rm -f "$work/report.json" "$work/eqcheck.log" "$work/eqcheck.out" "$work/job.yaml" \
+      "$work/difference.vcd" "$work/counterexample.txt"
 
 lib_dir=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
 liberty=()
@@ -144,6 +146,7 @@ EOF
   echo "budget_wall_s: $wall"
   echo "report_json:   report.json"
   echo "log_file:      eqcheck.log"
+  echo "trace_vcd:     difference.vcd"
 } > "$work/job.yaml"
 
 # ============================================================================
@@ -157,7 +160,11 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 grep -m1 'Verdict:' "$work/eqcheck.out"
 
-summary=$(python3 - "$work/report.json" << 'EOF'
+# A difference is summarized on the console. Its witness and the leaf values
+# of each failing point go to counterexample.txt, one name and value a line.
+# Points that differ without a verdict rest on an unproven pairing of the
+# registers, so only the diagnosis lines are shown for them.
+summary=$(python3 - "$work/report.json" "$work/counterexample.txt" << 'EOF'
 import json
 import sys
 
@@ -167,24 +174,51 @@ except (OSError, ValueError):
     print("verdict=none")
     sys.exit()
 comparison = report.get("comparison", {})
+differences = comparison.get("differences", [])
+failing = (report.get("diagnosis") or {}).get("failing", [])
 print(f"verdict={report.get('verdict', 'none')}")
 print(f"points={comparison.get('compare_points_compared', 0)}")
 print(f"why={report.get('why', '')}")
-for difference in comparison.get("differences", []):
-    print(f"difference={json.dumps(difference)}")
+if report.get("verdict") != "NOT-EQUIVALENT":
+    sys.exit()
+print(f"found={len(differences) + len(failing)}")
+
+lines = []
+for difference in differences:
+    witness = difference.get("witness", {})
+    complete = "complete" if difference.get("witness_complete") else "incomplete"
+    print(f"detail=difference at {difference.get('golden')} (golden), "
+          f"{difference.get('candidate')} (candidate), frame {difference.get('frames')}, "
+          f"witness of {len(witness)} inputs, {complete}")
+    lines.append(f"# difference at {difference.get('golden')}, frame {difference.get('frames')}")
+    lines += [f"{name} {value}" for name, value in witness.items()]
+for point in failing:
+    leaves = point.get("leaves", {})
+    print(f"detail=failing point {point.get('golden')} (golden), "
+          f"{point.get('candidate')} (candidate), {len(leaves)} leaves")
+    lines.append(f"# failing point {point.get('golden')}, {point.get('candidate')}")
+    lines += [f"{name} {value}" for name, value in leaves.items()]
+if lines:
+    open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 EOF
 )
 verdict=$(sed -n 's/^verdict=//p' <<< "$summary")
 points=$(sed -n 's/^points=//p' <<< "$summary")
 why=$(sed -n 's/^why=//p' <<< "$summary")
-sed -n 's/^difference=/  /p' <<< "$summary" | head -16
+found=$(sed -n 's/^found=//p' <<< "$summary")
+sed -n 's/^detail=/  /p' <<< "$summary" | head -16
 grep -o 'diagnosis: .*' "$work/eqcheck.out" | head -8 | sed 's/^/  /'
 
 case $status in
   0)
     [ "$verdict" = EQUIVALENT ] || fail 2 "exit 0 but verdict $verdict in $work/report.json"
     echo "equivalence: PASS $netlist equals the RTL, $points points, ${seconds} s" ;;
-  1)   fail 1 "$netlist differs from the RTL ($verdict), see $work/report.json" ;;
+  1)
+    # Exit 1 counts as a difference only with the point that shows it.
+    [ "$verdict" = NOT-EQUIVALENT ] && [ "${found:-0}" -gt 0 ] ||
+      fail 2 "exit 1 but verdict $verdict and no difference in $work/report.json"
+    [ -s "$work/difference.vcd" ] && echo "  waves of the difference in $work/difference.vcd"
+    fail 1 "$netlist differs from the RTL${why:+ ($why)}, ${seconds} s, see $work/counterexample.txt" ;;
   2)   fail 2 "no answer after ${seconds} s${why:+ ($why)}, see $work/eqcheck.out" ;;
   3)   fail 2 "netlist refused, see $work/eqcheck.out" ;;
   4)   fail 2 "job, library or reference refused, see $work/eqcheck.out" ;;

@@ -14,6 +14,8 @@ PNR         := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 SIM_THREADS := 2
 SIM         := poppy sim --threads $(SIM_THREADS)
 SIM_TOP     := --top-module
+SIM_CHECK   := --lint-only
+SIM_BENCH   := --timescale 1ns/1ps
 
 # equivalence, whose job file takes LEC_THREADS as its threads key
 LEC_THREADS := 4
