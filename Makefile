@@ -188,7 +188,7 @@ $(VIEWS_DIR)/leu_tile.gds: $(PNR_DIR)/6_final.gds
 .PHONY: ci bench
 
 bench:
-	tests/run_bench.sh
+	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_OPTIONS="$(SIM_BENCH)" SIM_CHECK="$(SIM_CHECK)" tests/run_bench.sh
 
 ci:
 	tests/ci.sh

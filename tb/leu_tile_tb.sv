@@ -55,9 +55,9 @@ module leu_tile_tb;
   // ==========================================================================
 
   logic              clk = 1'b0;
-  logic              rst_n = 1'b1;
+  logic              rst_n = 1'b0;
   logic              hclk = 1'b0;
-  logic              hrst_n = 1'b1;
+  logic              hrst_n = 1'b0;
   logic              ld_valid = 1'b0;
   logic [63:0]       ld_data = '0;
   logic              ld_ready;
@@ -136,6 +136,11 @@ module leu_tile_tb;
   int unsigned main_cycle = 0;
   int timeline_cycle = 0;
 
+  // Outputs are judged from the first reset of the case on, since the reset
+  // case drives random inputs ahead of it.
+  bit judging = 1'b0;
+  bit in_timeline = 1'b0;
+
   always @(posedge clk)
     main_cycle <= main_cycle + 1;
 
@@ -160,16 +165,24 @@ module leu_tile_tb;
   // Port monitors
   // ==========================================================================
 
-  // Outputs are judged only once the first reset has acted, since the tile
-  // may start from any state.
-  bit judging = 1'b0;
-  bit in_timeline = 1'b0;
+  // The checks read an unknown handshake output as low, so each must be
+  // known whenever outputs are judged.
+  always @(negedge clk) begin
+    if (judging && $isunknown({ld_ready, trace_valid, link_phy_pkg::tx_valid_seen}))
+      mismatch($sformatf("ld_ready %b, trace_valid %b, tx_valid %b", ld_ready, trace_valid,
+                         link_phy_pkg::tx_valid_seen));
+  end
+
+  always @(negedge hclk) begin
+    if (judging && $isunknown(reg_ack))
+      mismatch($sformatf("reg_ack %b", reg_ack));
+  end
 
   always @(negedge clk) begin
     if (judging) begin
-      if (!trace_valid && trace_result != '0)
+      if (!trace_valid && trace_result !== '0)
         mismatch($sformatf("trace_result %h while trace_valid is low", trace_result));
-      if (!link_phy_pkg::tx_valid_seen && link_phy_pkg::tx_data_seen != '0)
+      if (!link_phy_pkg::tx_valid_seen && link_phy_pkg::tx_data_seen !== '0)
         mismatch($sformatf("tx_data %h while tx_valid is low", link_phy_pkg::tx_data_seen));
       if (!in_timeline && trace_valid)
         mismatch("trace_valid outside a run");
@@ -179,7 +192,7 @@ module leu_tile_tb;
   end
 
   always @(negedge hclk) begin
-    if (judging && hrst_n && !reg_ack && reg_rdata != '0)
+    if (judging && hrst_n && !reg_ack && reg_rdata !== '0)
       mismatch($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
   end
 
@@ -271,7 +284,7 @@ module leu_tile_tb;
       if (count > 8)
         mismatch($sformatf("reg_ack after %0d hclk cycles", count));
     end
-    if (write && value != '0)
+    if (write && value !== '0)
       mismatch($sformatf("reg_rdata %h on a write", value));
 
     // fields may change once reg_ack is high
@@ -281,7 +294,7 @@ module leu_tile_tb;
       if (!reg_ack)
         mismatch($sformatf("reg_ack fell while reg_req is high (register %0d, write %b, %0d hclk cycles to reg_ack)",
                            address, write, count));
-      else if (reg_rdata != value)
+      else if (reg_rdata !== value)
         mismatch($sformatf("reg_rdata changed from %h to %h while reg_ack is high",
                            value, reg_rdata));
     end
@@ -343,7 +356,7 @@ module leu_tile_tb;
     logic [31:0] value;
     register_read(address, value);
     register_checks++;
-    if (((value ^ expected) & mask) != '0)
+    if (((value ^ expected) & mask) !== '0)
       mismatch($sformatf("%s register %0d read %h, expected %h (mask %h)",
                          where, address, value, expected, mask));
   endtask
@@ -478,6 +491,20 @@ module leu_tile_tb;
   // ==========================================================================
 
   localparam int RESET_CYCLES = 4;
+  localparam int POWER_UP_HOST_CYCLES = 6;
+  localparam int POWER_UP_MAIN_CYCLES = 8;
+
+  // Power-up order of "Dawn-LEU tile interface", section 11. Both resets are
+  // low from time 0, and hrst_n is released at the sixth falling edge of
+  // hclk, five and a half cycles after the first rising edge samples it.
+  // rst_n follows, so the host side is cleared before the main domain leaves
+  // reset.
+  task automatic power_up();
+    repeat (POWER_UP_HOST_CYCLES) @(negedge hclk);
+    hrst_n = 1'b1;
+    repeat (POWER_UP_MAIN_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
 
   task automatic randomize_inputs(int cycles);
     repeat (cycles) begin
@@ -517,7 +544,7 @@ module leu_tile_tb;
       register_checks++;
       if (!host_acked)
         mismatch("no reg_ack for the read after hrst_n");
-      else if (((host_rdata ^ expected) & mask) != '0)
+      else if (((host_rdata ^ expected) & mask) !== '0)
         mismatch($sformatf("register %0d read %h after hrst_n, expected %h",
                            address, host_rdata, expected));
     end
@@ -531,7 +558,7 @@ module leu_tile_tb;
     register_checks++;
     if (!host_acked)
       mismatch("no reg_ack for the read after rst_n");
-    else if (((host_rdata ^ expected) & mask) != '0)
+    else if (((host_rdata ^ expected) & mask) !== '0)
       mismatch($sformatf("register %0d read %h after rst_n, expected %h",
                          address, host_rdata, expected));
   endtask
@@ -636,7 +663,7 @@ module leu_tile_tb;
       register_checks++;
       if (!host_acked)
         mismatch($sformatf("read at timeline cycle %0d not acknowledged", cycle));
-      else if (((host_rdata ^ value) & mask) != '0)
+      else if (((host_rdata ^ value) & mask) !== '0)
         mismatch($sformatf("register %0d read %h at timeline cycle %0d, expected %h",
                            address, host_rdata, cycle, value));
     end
@@ -648,7 +675,7 @@ module leu_tile_tb;
       trace_checks++;
       if (!trace_valid)
         mismatch($sformatf("no trace in timeline cycle %0d", cycle));
-      else if (((trace_result ^ trace_value[cycle]) & trace_mask[cycle]) != '0)
+      else if (((trace_result ^ trace_value[cycle]) & trace_mask[cycle]) !== '0)
         mismatch($sformatf("trace %h in timeline cycle %0d, expected %h (mask %h)",
                            trace_result, cycle, trace_value[cycle], trace_mask[cycle]));
     end else if (trace_valid) begin
@@ -656,7 +683,7 @@ module leu_tile_tb;
     end
     if (ready_at[cycle] != 2'd2) begin
       ready_checks++;
-      if (ld_ready != ready_at[cycle][0])
+      if (ld_ready !== ready_at[cycle][0])
         mismatch($sformatf("ld_ready %b in timeline cycle %0d, expected %b",
                            ld_ready, cycle, ready_at[cycle][0]));
     end
@@ -668,7 +695,7 @@ module leu_tile_tb;
         if (!link_phy_pkg::tx_valid_seen)
           mismatch($sformatf("no transmit word in timeline cycle %0d", cycle - 1));
         else if (((link_phy_pkg::tx_data_seen ^ transmit_value[cycle - 1])
-                  & transmit_mask[cycle - 1]) != '0)
+                  & transmit_mask[cycle - 1]) !== '0)
           mismatch($sformatf("transmit %h in timeline cycle %0d, expected %h",
                              link_phy_pkg::tx_data_seen, cycle - 1, transmit_value[cycle - 1]));
       end else if (link_phy_pkg::tx_valid_seen) begin
@@ -919,15 +946,15 @@ module leu_tile_tb;
       end
       if (!write) begin
         checked++;
-        if (host_rdata != IDENT_VALUE)
+        if (host_rdata !== IDENT_VALUE)
           mismatch($sformatf("IDENT read %h, rst_n %0d cycles after reg_req", host_rdata,
                              offset));
       end else begin
         register_read(STEPS, value);
         checked++;
-        if (host_ack_time < reset_time && value != 32'hFF)
+        if (host_ack_time < reset_time && value !== 32'hFF)
           mismatch($sformatf("STEPS %h after rst_n that followed its acknowledge", value));
-        else if (value != 32'hFF && value != steps_value)
+        else if (value !== 32'hFF && value !== steps_value)
           mismatch($sformatf("STEPS %h, rst_n %0d cycles after reg_req", value, offset));
         register_check(STATUS, 32'h0, 32'h0000070F, "after rst_n in a write");
       end
@@ -986,7 +1013,7 @@ module leu_tile_tb;
 
       register_read(STEPS, value);
       register_checks++;
-      if (value != 32'h0F && value != 32'hF0)
+      if (value !== 32'h0F && value !== 32'hF0)
         mismatch($sformatf("STEPS %h after hrst_n %0d cycles into a write", value, offset));
       register_check(STATUS, 32'h0, 32'h0000000F, "after hrst_n in a write");
     end
@@ -1064,7 +1091,7 @@ module leu_tile_tb;
       handshake_checks++;
       if (!reg_ack)
         mismatch("no new access for reg_req held through hrst_n");
-      else if (reg_rdata != IDENT_VALUE)
+      else if (reg_rdata !== IDENT_VALUE)
         mismatch($sformatf("IDENT read %h after hrst_n", reg_rdata));
       reg_req = 1'b0;
       count = 0;
@@ -1122,7 +1149,7 @@ module leu_tile_tb;
           do begin
             host_access(1'b0, STATUS, '0, 1'b0, 1'b1, 12);
             value = host_rdata;
-          end while (value[1:0] != 2'd1);
+          end while (value[1:0] !== 2'd1);
           host_access(1'b1, CONTROL, 32'h2, 1'b0, 1'b1, 12);
           host_done = 1'b1;
         end
@@ -1206,6 +1233,7 @@ module leu_tile_tb;
     $display("test %s from %s, period %0.3f ns", test_name, case_path, period_ns);
 
     quiet_inputs();
+    power_up();
     @(negedge clk);
 
     forever begin
@@ -1245,7 +1273,7 @@ module leu_tile_tb;
             if (++tries > 40)
               abort($sformatf("register %0d never read %h", field_a(position),
                               field_b(position)));
-          end while (((value ^ field_b(position)) & field_d(position)[31:0]) != '0);
+          end while (((value ^ field_b(position)) & field_d(position)[31:0]) !== '0);
           @(negedge clk);
           position++;
         end
