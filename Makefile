@@ -130,7 +130,7 @@ pictures: $(PNR_DIR)/3_groute.odb
 # Equivalence
 # ============================================================================
 
-.PHONY: equivalence equivalence-synth equivalence-bad
+.PHONY: equivalence equivalence-synth equivalence-bad equivalence-lane-bad
 
 LEC_DIR := build/lec
 
@@ -145,6 +145,17 @@ equivalence-bad: $(PNR_DIR)/6_final.odb $(SYNTH_DIR)/leu_tile.v
 	mkdir -p $(LEC_DIR)/bad
 	python3 tests/cases/lec_bad/swap_gate.py $(PNR_DIR)/6_final.v $(LEC_DIR)/bad/6_final_swapped.v
 	! $(LEC_RUN) $(FILE_LIST) $(SYNTH_DIR) $(PHY_SS) $(LEC_DIR)/bad/6_final_swapped.v $(LEC_DIR)/bad/run
+
+# A copy with one inverter of a lane's sum of products made a buffer must be
+# disproved (exit 1), not merely left without an answer.
+LEC_LANE_NETLIST ?= $(SYNTH_DIR)/leu_tile.v
+LEC_LANE_DIR     ?= $(LEC_DIR)/lane_bad
+
+equivalence-lane-bad: $(LEC_LANE_NETLIST) $(SYNTH_DIR)/leu_tile.v
+	mkdir -p $(LEC_LANE_DIR)
+	python3 tests/cases/lec_lane_bad/invert_term.py $(LEC_LANE_NETLIST) $(LEC_LANE_DIR)/inverted.v
+	$(LEC_RUN) $(FILE_LIST) $(SYNTH_DIR) $(PHY_SS) $(LEC_LANE_DIR)/inverted.v $(LEC_LANE_DIR)/run; \
+	status=$$?; [ $$status -eq 1 ] || { echo "equivalence-lane-bad: exit $$status, no difference found"; exit 1; }
 
 # ============================================================================
 # Hand-off views

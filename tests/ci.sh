@@ -76,6 +76,7 @@ step "clock tree" make cts
 step "detailed route and repair" make eco
 step "routed layout against the pending list" python3 tests/check_route.py build/pnr/6_final_summary.txt
 step "equivalence of the routed netlist" make equivalence
+step "equivalence finds a changed lane gate" make equivalence-lane-bad LEC_LANE_NETLIST=build/pnr/6_final.v
 step "scan shift through every chain" make scan-shift
 pending_step clocks "clock skew, SRAM lead and PHY clock pin" make clocks
 
