@@ -17,7 +17,7 @@ SHIFT_SDC := constraints/leu_tile.shift.sdc
 PHY_LEF   := views/link_phy.lef
 PHY_SS    := views/link_phy_ss.lib
 
-.PHONY: all synth counts floorplan place groute cts route eco gds ir pictures pictures-routed
+.PHONY: all synth counts floorplan place groute cts route eco gds pictures pictures-routed
 
 all: groute
 
@@ -111,11 +111,6 @@ gds: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/gds.py
 	LEU_BUILD=$(PNR_DIR) $(PYTHON_EXE) flow/gds.py --build $(PNR_DIR)
-
-IR_STAGE ?= 2_place
-
-ir: $(PNR_DIR)/$(IR_STAGE).odb
-	LEU_STAGE=$(IR_STAGE) $(LAYOUT_ENV) $(PNR) -log $(PNR_DIR)/ir_drop_$(IR_STAGE).log flow/ir_drop.tcl
 
 # The routed tile without fill and standard cells (doc/images/routed.png)
 pictures-routed: $(PNR_DIR)/6_final.odb
@@ -236,8 +231,9 @@ scan-shift: $(PNR_DIR)/6_final.odb
 
 # The whole sign-off run, then the project's own checks of what it does not
 # measure: floorplan, keep-out, pins and chains, SLVT share, the routed
-# layout against the pending list, drop per rail and at the PHY pins, the
-# four-state reset, scan shift, equivalence and the clock targets.
+# layout against the pending list, the drop at the PHY supply pins from
+# sign-off's own node voltages, the four-state reset, scan shift,
+# equivalence and the clock targets.
 # Every check runs, and the target fails if any of them failed.
 signoff: $(PNR_DIR)/6_final.gds views
 	status=0; \
@@ -245,7 +241,7 @@ signoff: $(PNR_DIR)/6_final.gds views
 	python3 tests/check_floorplan.py --require-chains $(PNR_DIR)/2_place.def || status=1; \
 	python3 tests/check_vt.py $(PNR_DIR)/6_final.def || status=1; \
 	python3 tests/check_route.py $(PNR_DIR)/6_final_summary.txt || status=1; \
-	$(MAKE) ir IR_STAGE=6_final || status=1; \
+	python3 tests/phy_drop.py build/signoff/leu_tile/ir || status=1; \
 	$(MAKE) reset-x scan-shift equivalence || status=1; \
 	$(MAKE) clocks || status=1; \
 	exit $$status

@@ -68,7 +68,6 @@ step "floorplan"  make floorplan
 step "placement"  make place
 step "early sign-off on the placed DEF" signoff_step build/ci/early --early build/pnr/2_place.def
 step "global route"         make groute
-step "IR drop at placement" make ir
 step "floorplan and scan targets" python3 tests/check_floorplan.py --require-chains build/pnr/2_place.def
 
 # Clock tree, detailed route and the repair after it
