@@ -187,6 +187,27 @@ $(VIEWS_DIR)/leu_tile.gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The SS and FF models against the flat netlist with SPEF. At each corner
+# the netlist and the model are timed in sessions of their own, netlist first.
+.PHONY: model-check
+
+MODEL_CHECK_DIR := $(VIEWS_DIR)/model_check
+MODEL_CHECK_ENV := LEU_VIEWS=$(VIEWS_DIR) LEU_MODEL_CHECK=$(MODEL_CHECK_DIR)
+MODEL_CHECK_IN  := $(addprefix $(VIEWS_DIR)/leu_tile,.v .spef .views.sdc _ss.lib _ff.lib) \
+                   views/link_phy_ss.lib views/link_phy_ff.lib flow/settings.tcl flow/model_check.tcl
+
+model-check: $(MODEL_CHECK_DIR)/model_check_slow.txt $(MODEL_CHECK_DIR)/model_check_fast.txt
+	@for table in $^; do echo; cat $$table; done
+
+.PRECIOUS: $(MODEL_CHECK_DIR)/flat_%.txt
+
+$(MODEL_CHECK_DIR)/flat_%.txt: $(MODEL_CHECK_IN)
+	@mkdir -p $(@D)
+	LEU_CORNER=$* LEU_SIDE=flat $(MODEL_CHECK_ENV) $(PNR) -log $(@D)/flat_$*.log flow/model_check.tcl
+
+$(MODEL_CHECK_DIR)/model_check_%.txt: $(MODEL_CHECK_DIR)/flat_%.txt
+	LEU_CORNER=$* LEU_SIDE=model $(MODEL_CHECK_ENV) $(PNR) -log $(@D)/model_$*.log flow/model_check.tcl
+
 # ============================================================================
 # Checks
 # ============================================================================
