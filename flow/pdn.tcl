@@ -60,11 +60,61 @@ if {abs($phy_offset) > $strap_spacing / 2.0} {
 # Macro grids
 # --------------------------------------------------------------------------
 
-define_pdn_grid -macro -name memories -voltage_domains CORE \
-  -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} \
+# Lane SRAMs: each M4 supply pin joins every M9 strap that crosses it.
+define_pdn_grid -macro -name memories -voltage_domains CORE -cells {fakeram_256x128} \
   -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
   -max_columns $stack_columns
+
+# Link band memories draw up to 15 mA each at sign-off's powers, about six
+# times a lane SRAM's, through the middle of their M4 pins. Where an M9 strap
+# of each net crosses the macro, M5 straps over its middle take the current
+# off the pins at once, and M6 straps carry it to the M9 crossings with a
+# stack at each. A macro that misses a net keeps the direct stacks, and the
+# grid adds a strap over it.
+foreach master_name {fakeregfile_128x64 fakeram_256x64} {
+  foreach inst [macros_of $master_name] {
+    set box [$inst getBBox]
+    set left [um [expr {[$box xMin] - $core_lx}]]
+    set right [um [expr {[$box xMax] - $core_lx}]]
+    set width [expr {$right - $left}]
+    set crossed 0
+    foreach index {0 1} {
+      set first [expr {$m9_offset + $index * ($m9_width + $strap_spacing)}]
+      for {set centre $first} {$centre < $right + $m9_width} {set centre [expr {$centre + $m9_pitch}]} {
+        set overlap [expr {min($right, $centre + $m9_width / 2.0) - max($left, $centre - $m9_width / 2.0)}]
+        if {$overlap >= $link_strap_reach} {
+          incr crossed
+          break
+        }
+      }
+    }
+
+    set grid_name "link_[$inst getName]"
+    define_pdn_grid -macro -name $grid_name -voltage_domains CORE -instances [$inst getName] \
+      -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
+    add_pdn_connect -grid $grid_name -layers {M4 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+      -max_columns $stack_columns
+    if {$crossed < 2} {
+      puts "link grid: [$inst getName] has direct stacks"
+      continue
+    }
+    puts "link grid: [$inst getName] has M5 and M6 straps"
+
+    set pairs [expr {max(1, int($width / $link_m5_pitch))}]
+    set m5_offset [expr {$sram_halo_x + ($width - $pairs * $link_m5_pitch) / 2.0 \
+      + ($link_m5_pitch - 2 * $link_m5_width - $link_m5_spacing) / 2.0}]
+    add_pdn_stripe -grid $grid_name -layer M5 -width $link_m5_width -spacing $link_m5_spacing \
+      -pitch $link_m5_pitch -offset $m5_offset -number_of_straps $pairs -snap_to_grid
+    add_pdn_stripe -grid $grid_name -layer M6 -width $link_m6_width -spacing $link_m6_spacing \
+      -pitch $link_m6_pitch -offset $link_m6_offset -snap_to_grid
+    add_pdn_connect -grid $grid_name -layers {M4 M5} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+      -max_columns $stack_columns
+    add_pdn_connect -grid $grid_name -layers {M5 M6}
+    add_pdn_connect -grid $grid_name -layers {M6 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+      -max_columns $stack_columns
+  }
+}
 
 # The PHY supply pins on M8 are joined straight to the M9 straps above them.
 define_pdn_grid -macro -name phy -voltage_domains CORE -instances u_phy

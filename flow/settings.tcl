@@ -125,6 +125,17 @@ set stack_cut_pitch    0.114
 set stack_columns      4
 set m8_row_margin      4
 
+# Link band memories: M5 pairs over the middle of each macro, and M6 straps
+# at the width of the kit's multi-cut M5 to M6 via rule (0.288 um).
+set link_strap_reach   0.5
+set link_m5_width      0.216
+set link_m5_spacing    1.0
+set link_m5_pitch      2.816
+set link_m6_width      0.288
+set link_m6_spacing    0.48
+set link_m6_pitch      1.536
+set link_m6_offset     0.5
+
 # Analysis at SS, with the macro powers of the locked limits.
 set supply_voltage     0.63
 set ir_drop_limit_pct  [env_or LEU_IR_LIMIT_PCT 2.0]
