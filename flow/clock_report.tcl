@@ -307,6 +307,33 @@ foreach cell $sram_cells {
 }
 figure sram.hold_slack $sram_hold_slack
 
+# Setup of the SRAM read paths (from the outputs) and write paths (into the inputs)
+proc worst_setup {pins} {
+  set worst nan
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+    if {$worst eq "nan" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set sram_outputs {}
+set sram_data_inputs {}
+foreach cell $sram_cells {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin name] in $macro_clock_pins} continue
+    if {[get_property $pin direction] eq "output"} {
+      lappend sram_outputs $pin
+    } else {
+      lappend sram_data_inputs $pin
+    }
+  }
+}
+figure sram.read_setup_slack  [worst_setup $sram_outputs]
+figure sram.write_setup_slack [worst_setup $sram_data_inputs]
+
 # The hold repair names its buffers hold<N>. A buffer is counted against the
 # SRAMs when its output reaches an SRAM data, address or enable pin directly
 # or through other buffers.

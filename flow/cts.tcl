@@ -70,120 +70,14 @@ estimate_parasitics -placement
 # Macro clock pins onto the register tree
 # --------------------------------------------------------------------------
 
-# Nets of the tree below a net, through buffers only, so that gated branches
-# are never picked.
-proc tree_nets {root} {
-  set found [list $root]
-  set index 0
-  while {$index < [llength $found]} {
-    set net [lindex $found $index]
-    incr index
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc mean {values} {
-  if {[llength $values] == 0} {
-    return 0.0
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Clock pins of the registers that feed a macro, and with loads set, of those
-# that take its outputs too.
-proc neighbour_registers {cell with_loads} {
-  set inputs {}
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $pin name] ni $::macro_clock_pins} {
-      lappend inputs $pin
-    }
-  }
-  set clock_pins {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    if {[get_property $pin is_register_clock]} {
-      lappend clock_pins $pin
-    }
-  }
-  set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  if {$with_loads && [llength $outputs] > 0} {
-    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-      set load [get_cells -of_objects $pin]
-      if {[get_full_name $load] eq [get_full_name $cell]} continue
-      foreach clock_pin [get_pins -of_objects $load -filter "is_register_clock"] {
-        lappend clock_pins $clock_pin
-      }
-    }
-  }
-  return $clock_pins
-}
-
-# The memories are led against the registers that feed them, and the PHY is
-# balanced against all registers that it talks to.
-proc register_arrival {cell kind} {
-  set with_loads [expr {[get_full_name $cell] eq $::phy_instance}]
-  set arrivals {}
-  foreach pin [neighbour_registers $cell $with_loads] {
-    lappend arrivals [get_property $pin arrival_${kind}_rise]
-  }
-  return [mean $arrivals]
-}
-
-proc sta_pin {iterm} {
-  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
-    -filter "name == [[$iterm getMTerm] getName]"]
-}
-
-# A tap is a buffer at the macro pin, fed from the tree net whose late
-# arrival, with the tap's own delay, is nearest to the mean of the macro's
-# registers less its lead. Far drivers are priced by distance, and each net
-# feeds at most a few taps, so that no branch of the tree is slowed.
-proc pick_tree_net {root x y target tap_delay} {
-  set best "NULL"
-  set best_error 1e9
-  foreach net [tree_nets $root] {
-    if {[string match $::tap_prefix* [$net getName]]} continue
-    if {[dict exists $::taps_on_net [$net getName]] &&
-        [dict get $::taps_on_net [$net getName]] >= $::taps_per_net} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
-    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
-    if {$distance > $::hang_radius} continue
-    set arrival [get_property [sta_pin $driver] arrival_max_rise]
-    set error [expr {abs($arrival + $tap_delay - $target) + $::hang_distance_cost * $distance}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  if {$best eq "NULL"} {
-    error "no net of the tree of [$root getName] within $::hang_radius um of ($x, $y)"
-  }
-  dict incr ::taps_on_net [$best getName]
-  return $best
-}
+source $flow_dir/clock_taps.tcl
 
 set taps_on_net [dict create]
 set taps {}
 set tap_index 0
 foreach held $held_pins {
   lassign $held iterm root lead
-  set cell   [get_cells [[$iterm getInst] getName]]
-  set target [expr {[register_arrival $cell max] - $lead}]
+  set target [expr {[register_arrival $iterm max] - $lead}]
   lassign [box_centre [$iterm getBBox]] x y
   set net [pick_tree_net $root $x $y $target $tap_delay_guess]
   $iterm connect $net
@@ -203,8 +97,7 @@ for {set pass 1} {$pass <= $tap_passes} {incr pass} {
   set moved 0
   foreach tap $taps {
     lassign $tap iterm root lead tap_inst
-    set cell    [get_cells [[$iterm getInst] getName]]
-    set target  [expr {[register_arrival $cell max] - $lead}]
+    set target  [expr {[register_arrival $iterm max] - $lead}]
     set arrival [get_property [sta_pin $iterm] arrival_max_rise]
     if {abs($arrival - $target) <= $tap_tolerance} continue
     set tap_input [$tap_inst findITerm A]
@@ -298,8 +191,8 @@ foreach held $held_pins {
   lassign $held iterm root lead
   set cell [get_cells [[$iterm getInst] getName]]
   set pin  [sta_pin $iterm]
-  set lead_slow [expr {[register_arrival $cell max] - [get_property $pin arrival_max_rise]}]
-  set lead_fast [expr {[register_arrival $cell min] - [get_property $pin arrival_min_rise]}]
+  set lead_slow [expr {[register_arrival $iterm max] - [get_property $pin arrival_max_rise]}]
+  set lead_fast [expr {[register_arrival $iterm min] - [get_property $pin arrival_min_rise]}]
   puts [format "lead %-48s %6.1f ps at SS %6.1f ps at FF" [get_full_name $pin] $lead_slow $lead_fast]
   if {[get_full_name $cell] eq $phy_instance} {
     puts [format "phy clock pin: registers minus pin %.1f ps at SS, %.1f ps at FF" $lead_slow $lead_fast]

@@ -199,6 +199,15 @@ set route_iterations   64
 set eco_slew_margin    10
 set eco_cap_margin     10
 set eco_setup_margin   10
+# SRAM clock taps whose routed lead is further than this from the plan move,
+# to a tree net within the radius.
+set eco_lead_tolerance 15
+set eco_hang_radius    250.0
+set eco_tap_passes     4
+set eco_taps_per_net   2
+set eco_size_passes    2
+set tap_sizes          {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                        BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Fill only: decap cells placed after routing can break spacing to the wires.
 set filler_cells {}

@@ -37,7 +37,8 @@ NUMBER_KEYS = (
     + ["sram.instances", "sram.pins"]
     + [f"clk.srams.{name}" for name in ("count", "min", "mean", "max", "spread")]
     + [f"sram.lead.{name}" for name in ("min", "mean", "max")]
-    + ["sram.hold_slack", "hold_buffers.all", "hold_buffers.sram"]
+    + ["sram.hold_slack", "sram.read_setup_slack", "sram.write_setup_slack"]
+    + ["hold_buffers.all", "hold_buffers.sram"]
 )
 
 
@@ -229,6 +230,10 @@ def main(argv):
                          figure("fast", key), "", ""))
     rows.append(("SRAM input hold slack", figure("slow", "sram.hold_slack"),
                  figure("fast", "sram.hold_slack"), "", ""))
+    rows.append(("SRAM read setup slack", figure("slow", "sram.read_setup_slack"),
+                 figure("fast", "sram.read_setup_slack"), "", ""))
+    rows.append(("SRAM write setup slack", figure("slow", "sram.write_setup_slack"),
+                 figure("fast", "sram.write_setup_slack"), "", ""))
 
     counts = [
         ("clk registers", "clk.registers.count"),
