@@ -258,7 +258,7 @@ scan-shift: $(PNR_DIR)/6_final.odb
 # Every check runs, and the target fails if any of them failed.
 signoff: $(PNR_DIR)/6_final.gds views
 	status=0; \
-	signoff run signoff/leu_tile.toml -j 10 || status=1; \
+	signoff run signoff/leu_tile.toml -j 10 --record || status=1; \
 	python3 tests/check_floorplan.py --require-chains $(PNR_DIR)/2_place.def || status=1; \
 	python3 tests/check_vt.py $(PNR_DIR)/6_final.def || status=1; \
 	python3 tests/check_route.py $(PNR_DIR)/6_final_summary.txt || status=1; \

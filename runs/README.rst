@@ -26,6 +26,8 @@ r06h    9363563     routed       +11.7      0            +13.3      385       0 
 r07     ab13dc6     sign-off                                                  1      M9.S.5; stopped early
 r06i    378de4b     routed       +15.1      0            +12.7      109       0      59,612 cells, 56%
 r08     29fb4dd     sign-off     +17.5      0            +1.8                 0      ir: VSS 2.04% (2%)
+r09     4fa9692     sign-off ir                                                          VSS 1.65%, VDD 1.71%
+r09     338900f     routed       +5.8       0            +11.5                0      SRAM lead 60.4-87.7 ps
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
