@@ -70,8 +70,11 @@ add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch [list $stack_cut_pitch
 # times a lane SRAM's, through the middle of their M4 pins. Where an M9 strap
 # of each net crosses the macro, M5 straps over its middle take the current
 # off the pins at once, and M6 straps carry it to the M9 crossings with a
-# stack at each. A macro that misses a net keeps the direct stacks, and the
-# grid adds a strap over it.
+# stack at each. Those stacks keep one column of V6 bars, so that the M7 pads
+# stay 0.288 um wide, an odd multiple of the M7 width and under its maximum,
+# at a pitch that leaves the 45 nm the deck asks between V6 and V7 cuts. A
+# macro that misses a net keeps the direct stacks, and the grid adds a strap
+# over it.
 foreach master_name {fakeregfile_128x64 fakeram_256x64} {
   foreach inst [macros_of $master_name] {
     set box [$inst getBBox]
@@ -111,8 +114,8 @@ foreach master_name {fakeregfile_128x64 fakeram_256x64} {
     add_pdn_connect -grid $grid_name -layers {M4 M5} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
       -max_columns $stack_columns
     add_pdn_connect -grid $grid_name -layers {M5 M6}
-    add_pdn_connect -grid $grid_name -layers {M6 M9} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
-      -max_columns $stack_columns
+    add_pdn_connect -grid $grid_name -layers {M6 M9} -cut_pitch $link_stack_cut_pitch \
+      -max_columns 1
   }
 }
 

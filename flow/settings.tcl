@@ -135,6 +135,7 @@ set link_m6_width      0.288
 set link_m6_spacing    0.48
 set link_m6_pitch      1.536
 set link_m6_offset     0.5
+set link_stack_cut_pitch {0.34 0.08}
 
 # Analysis at SS, with the macro powers of the locked limits.
 set supply_voltage     0.63
@@ -205,7 +206,7 @@ set eco_lead_tolerance 15
 set eco_hang_radius    250.0
 set eco_tap_passes     4
 set eco_taps_per_net   2
-set eco_size_passes    2
+set eco_size_passes    5
 set tap_sizes          {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                         BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
