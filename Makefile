@@ -238,6 +238,22 @@ clocks: $(PNR_DIR)/6_final.odb
 	LEU_CORNER=fast LEU_CLOCK_DIR=$(CLOCK_DIR) $(LAYOUT_ENV) $(PNR) -log $(CLOCK_DIR)/clock_report_fast.log flow/clock_report.tcl
 	python3 tests/check_clock.py $(CLOCK_DIR)
 
+# Transmit and receive timing at the PHY pins, one corner a session. Both
+# corners run before a miss at either fails the target.
+.PHONY: phy-report
+
+PHY_REPORT_DIR := build/phy
+
+phy-report: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(PHY_REPORT_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  LEU_CORNER=$$corner LEU_PHY_DIR=$(PHY_REPORT_DIR) $(LAYOUT_ENV) $(PNR) -log $(PHY_REPORT_DIR)/phy_report_$$corner.log \
+	    flow/phy_report.tcl || status=1; \
+	  [ ! -f $(PHY_REPORT_DIR)/phy_$$corner.txt ] || { echo; cat $(PHY_REPORT_DIR)/phy_$$corner.txt; }; \
+	done; \
+	exit $$status
+
 # Scan shift through every chain of the final netlist
 .PHONY: scan-shift
 
@@ -253,7 +269,8 @@ scan-shift: $(PNR_DIR)/6_final.odb
 # The whole sign-off run, then the project's own checks of what it does not
 # measure: floorplan, keep-out, pins and chains, SLVT share, the routed
 # layout against the pending list, the drop at the PHY supply pins from
-# sign-off's own node voltages, the four-state reset, scan shift,
+# sign-off's own node voltages, the PHY keep-out on the routed DEF and the
+# PHY's transmit and receive timing, the four-state reset, scan shift,
 # equivalence and the clock targets.
 # Every check runs, and the target fails if any of them failed.
 signoff: $(PNR_DIR)/6_final.gds views
@@ -263,6 +280,8 @@ signoff: $(PNR_DIR)/6_final.gds views
 	python3 tests/check_vt.py $(PNR_DIR)/6_final.def || status=1; \
 	python3 tests/check_route.py $(PNR_DIR)/6_final_summary.txt || status=1; \
 	python3 tests/phy_drop.py build/signoff/leu_tile/ir || status=1; \
+	python3 tests/check_keepout.py $(PNR_DIR)/6_final.def || status=1; \
+	$(MAKE) phy-report || status=1; \
 	$(MAKE) reset-x scan-shift equivalence || status=1; \
 	$(MAKE) clocks || status=1; \
 	exit $$status
