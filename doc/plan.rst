@@ -511,9 +511,59 @@ Total                     39     136.5 mA                   85.995 mW
 ========================  =====  ============  ===========  ==============
 
 The PHY alone draws 45 mA (0.63 V x 45 mA = 28.35 mW) through its pins on one
-edge, so the drop at its supply pins is reported separately by the project's
-own script. The standard cells' power comes from the activity of the
-workload run (section 11).
+edge, so the drop at its supply pins is reported separately. It is read from
+the node voltages of sign-off's own drop analysis by ``tests/phy_drop.py``,
+so that the hand-off carries one drop figure. The standard cells' power
+comes from the activity of the workload run (section 11).
+
+9.1 Link band memories
+----------------------
+
+Sign-off adds the macro powers above to each macro's Liberty power on the
+workload. A register file bank then draws 9.33 mW, that is 14.8 mA, six times
+the current of a lane SRAM, and the analysis injects it at the middle of
+each of its 44 M4 supply pins of a net (0.337 mA a pin). The pins are 96 nm
+M4 shapes across the macro. The kit's resistances used by sign-off are
+0.487 ohm a square on M4, 0.463 on M5, 0.38 on M6 and 0.401 on M7 to M9,
+and 11.8 ohm a cut on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8.
+
+With only the stacks of the lane SRAMs, a pin reaches the one M9 strap of
+its net over the bank through up to 3.49 um of its own M4 (17.7 ohm) and a
+stack with a single V5 cut (20.4 ohm in all), because the kit's only
+multi-cut M5 to M6 rule needs an M6 shape 0.288 um wide. That is 38.1 ohm,
+or 12.8 mV at 0.337 mA, which is what sign-off read at bank 0 (record r08).
+
+The link band memories therefore get a grid of their own. Pairs of M5
+straps 0.216 um wide at a pitch of 2.816 um stand over the middle of each
+macro, two pairs over a bank, so that each pin has an M5 strap of its net
+within 1.03 um of its middle (5.2 ohm of M4). M6 straps 0.288 um wide at a
+pitch of 1.536 um a net join the M5 straps with multi-cut V5 vias, so that
+each carries the current of two pins (0.67 mA), and end in a stack of four
+cuts on each of V6, V7 and V8 (5.7 ohm) at every M9 strap of their net over
+the macro. The direct stacks stay in parallel. The drop budget of the path
+at a bank is given below.
+
+===================================  ==========  ==========  ==========
+Part of the path                     R (ohm)     I (mA)      Drop (mV)
+===================================  ==========  ==========  ==========
+M4 pin, middle to the M5 strap       5.2         0.25        1.3
+V4 and M5 strap to the M6 strap      12.5        0.25        3.1
+V5, M6 strap and stack to M9         up to 5.7   0.5         up to 2.9
+Sign-off, bank 0 (record r09)                                4.07
+===================================  ==========  ==========  ==========
+
+The grid joins its M6 straps only to M9 straps over the macro itself, and
+the rows around a macro hold its halo to 1.08 um. Banks 1 and 2 stand back
+to back and lack an M9 strap of one net each, so they keep the direct
+stacks, and the grid generator adds an M9 strap over each of them for the
+missing net. They are the worst place on VSS, at 10.4 mV (1.65%). The PHY
+pins are the worst on VDD, at 10.8 mV (1.71%), because 7.8 mV of that falls
+on the 0.77 um of the PHY's own M8 pin between its middle and the edge of
+its VDD strap. The lane SRAMs keep the direct stacks too. They draw 9 mA
+over 109 pins a net (0.083 mA a pin) and drop 3.41 mV, and M6 straps over
+them would take the only horizontal signal layer over the pods. Both rails
+stay 0.3% or more under the 2% limit, which leaves that share of the chip's
+budget to the level above (record r09).
 
 10 Layers
 =========

@@ -148,8 +148,8 @@ New grid, taps as before                    19 of 43    0.7 to 112.8    57.9 ps
 3.3 Result
 ----------
 
-Attempt 3 met the lead at every SRAM clock pin. The clock report of the
-final database (``make clocks``) gave the figures below.
+Attempt 3 met the lead at every SRAM clock pin of that layout. Its clock
+report (``make clocks``) gave the figures below.
 
 =====================================  ==========  ==========
 Figure                                 SS          FF
@@ -182,9 +182,48 @@ on the ``reg_`` inputs, and a flow session with the fast corner alone reads
 paths. The figure of sign-off stands in the record of the whole run that
 follows.
 
-5 Not checked
+5 Stacks of the link band grid
+==============================
+
+The stacks from the M6 straps to M9 were first generated four bars of V6
+wide at a cut pitch of 0.322 um. That leaves 34 nm between V6 bars, where
+the deck asks for 45 nm (V6.S.1-2-3), and makes M7 pads 1.25 um wide, past
+the 640 nm maximum of M7 (M7.W.2). Those stacks now keep one column of bars
+at a pitch of 0.34 by 0.08 um, which gives 52 and 48 nm between cuts and
+M7 pads of 0.288 um, an odd multiple of the M7 width. Banks 0, 3 and 4 read
+about 2.5 mV more in the scratch analysis with the narrower stacks, below
+the banks with direct stacks.
+
+The layout changed with the stacks, and the clock taps with it. On the
+final layout the same ECO, with five size passes, leaves 16 of 43 SRAM
+clock pins outside the window, as listed below (``make clocks``).
+
+=====================================  ==========  ==========
+Figure                                 SS          FF
+=====================================  ==========  ==========
+SRAM clock lead min                    19.5 ps     4.7 ps
+SRAM clock lead mean                   58.6 ps     31.7 ps
+SRAM clock lead max                    104.1 ps    58.0 ps
+clk register skew                      42.3 ps     32.1 ps
+PHY pin minus registers                +3.1 ps     +2.2 ps
+SRAM input hold slack                  85.8 ps     24.2 ps
+SRAM read setup slack                  56.7 ps     217.3 ps
+SRAM write setup slack                 10.6 ps     271.2 ps
+Hold buffers, all                      3,097
+Hold buffers on SRAM inputs            505
+=====================================  ==========  ==========
+
+A fourth trial gave the tree stage the fitted delay of a routed tap and no
+estimated passes. It left the leads at the tree stage at -49.9 to 120.9 ps,
+and it was not kept. On this layout the register tree has no net early
+enough within 250 um of several lane pods and of the banks, and moving more
+taps onto its mid-level nets spreads the register skew (attempt 2). The
+miss stands in ``signoff/pending`` with these figures. The lead still
+serves its purpose at FF: hold at SRAM inputs is met by 24.2 ps and the
+SRAM read paths keep 56.7 ps of setup at SS.
+
+6 Not checked
 =============
 
-The drop of the final database was not analysed again after the clock tap
-changes, which leave the grid and the macro powers as they were. The whole
-sign-off run of this layout is recorded in its own record.
+The drop of the final layout was not analysed again before the whole
+sign-off run, which is recorded on its own.
