@@ -113,7 +113,7 @@ foreach master_name {fakeregfile_128x64 fakeram_256x64} {
       -pitch $link_m6_pitch -offset $link_m6_offset -snap_to_grid
     add_pdn_connect -grid $grid_name -layers {M4 M5} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
       -max_columns $stack_columns
-    add_pdn_connect -grid $grid_name -layers {M5 M6}
+    add_pdn_connect -grid $grid_name -layers {M5 M6} -cut_pitch $link_bar_cut_pitch
     add_pdn_connect -grid $grid_name -layers {M6 M9} -cut_pitch $link_stack_cut_pitch \
       -max_columns 1
   }

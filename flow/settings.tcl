@@ -126,9 +126,13 @@ set stack_columns      4
 set m8_row_margin      4
 
 # Link band memories: M5 pairs over the middle of each macro, and M6 straps
-# at the width of the kit's multi-cut M5 to M6 via rule (0.288 um).
+# at the width of the kit's multi-cut M5 to M6 via rule (0.288 um). An M5
+# strap 0.216 um wide takes the kit's bar via to M4, whose 96 nm M4 pad is an
+# even multiple of the M4 width (M4.W.3); at 0.408 um the strap holds the
+# stack vias of the lane SRAMs. The V5 bars stand 0.12 um apart, which keeps
+# 12 nm of M5 beside the outer ones.
 set link_strap_reach   0.5
-set link_m5_width      0.216
+set link_m5_width      0.408
 set link_m5_spacing    1.0
 set link_m5_pitch      2.816
 set link_m6_width      0.288
@@ -136,11 +140,7 @@ set link_m6_spacing    0.48
 set link_m6_pitch      1.536
 set link_m6_offset     0.5
 set link_stack_cut_pitch {0.34 0.08}
-
-# Analysis at SS, with the macro powers of the locked limits.
-set supply_voltage     0.63
-set ir_drop_limit_pct  [env_or LEU_IR_LIMIT_PCT 2.0]
-set macro_power_mw     {fakeram_256x128 1.575 fakeregfile_128x64 1.26 fakeram_256x64 0.945 link_phy 28.35}
+set link_bar_cut_pitch {0.12 0.12}
 
 # --------------------------------------------------------------------------
 # Placement
