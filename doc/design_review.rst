@@ -80,18 +80,19 @@ The write-back merge of R4 was found in the spine after the first routing,
 because the placer pulled it towards the lanes. A placement region now holds
 it beside the banks (record r06).
 
-The measurements for R8 on the final layout of record r06 are listed below.
-The lead is outside 50 to 100 ps at 18 of the 43 SRAM clock pins at SS, so
-the fix in the plan is not yet fully met. Hold at the SRAM inputs is met at both
-corners, with hold buffers on those inputs.
+The measurements for R8 on the final layout (record r09, section 5) are
+listed below. The lead is outside 50 to 100 ps at 16 of the 43 SRAM clock
+pins at SS, so the fix in the plan is not fully met, and the miss stands in
+``signoff/pending``. Hold at the SRAM inputs is met at both corners, with
+hold buffers on those inputs.
 
 ====================================  =============  =============
 Figure                                SS             FF
 ====================================  =============  =============
-SRAM clock lead, min / mean / max     -58.2 / 50.5   -26.3 / 26.6
-(ps)                                  / 115.2        / 64.9
-Worst hold slack at SRAM inputs (ps)  77.6           19.1
-Hold buffers on SRAM inputs           333 of 2,845   333 of 2,845
+SRAM clock lead, min / mean / max     19.5 / 58.6    4.7 / 31.7
+(ps)                                  / 104.1        / 58.0
+Worst hold slack at SRAM inputs (ps)  85.8           24.2
+Hold buffers on SRAM inputs           505 of 3,097   505 of 3,097
 ====================================  =============  =============
 
 3 Further cases

@@ -57,11 +57,16 @@ Total                                                                        73,
 =====================  ==================================================  ========
 
 The unit estimates add up to 73,100 cells, which is 6,900 short of the tile
-estimate of about 80,000. The first synthesis gave 49,725 cells, and the RTL
-restructured after the first placement gives 46,877 (crossbar 25,227, lanes
-10,115, net memory 8,105, load 1,117, the rest under 1,000 each). ``LANES``
-stays at 16, its maximum, because fewer lanes only move the count further
-from 80,000 (run record r01).
+estimate of about 80,000. The measured counts are well below both. The first
+synthesis gave 49,725 cells, and the frozen RTL synthesizes to 46,886
+standard cells at ``LANES`` = 16 (crossbar 25,233, lanes 10,108, net memory
+8,103, load 1,120, sequencer 796, the rest under 800 each), beside the 38
+SRAMs and the PHY. The tile is therefore about 47,000 cells, not the 80,000
+of the hand-off sheet's estimate. ``LANES`` stays at 16, the most that the
+64-bit transmit word, the 16-bit trace and the 38 SRAMs allow, because fewer
+lanes only move the count further from 80,000 (run record r01). Scan, the
+clock trees and the repairs bring the routed tile to about 60,000 cells
+without fill and taps.
 
 2.2 Lane count
 --------------
@@ -318,6 +323,16 @@ Driving cell and load   all                    ``BUFx2_ASAP7_75t_R``, 4 fF
 The PHY lies inside the tile, so its 440 ps budgets are arcs of its own
 Liberty views and not port budgets.
 
+Chip integration times the tile from its Liberty views at these minimum
+delays, so the port paths take the same hold margin as every other path.
+The hold repair of the tree and ECO stages keeps 10 ps at every endpoint,
+the registers behind the input ports included. The ports count from the
+mean register arrival, which the fast corner alone gives a few ps later
+than a session with both corners loaded, so the repair sees the port paths
+with less slack than sign-off does. On the final layout the inputs keep
+25.9 ps (``ld_``) and 15.7 ps (``reg_``) of hold at FF in the flat timing of
+``make model-check`` (record r09).
+
 5.2 PHY share
 -------------
 
@@ -393,6 +408,19 @@ The PHY's arcs count from its clock pin and already include its 60 ps
 internal insertion delay. Its clock pin is therefore balanced to the
 transmit and receive registers, with no offset for the internal delay, and
 the 30 ps skew of section 5.2 is the allowance between them.
+
+Each SRAM clock pin is taken off the tree before it is built and hung on
+the register tree afterwards through a tap buffer, on the tree net whose
+arrival gives the lead. The lead of a register file clock pin counts from
+the registers of the inputs checked against that pin, so the read and write
+clocks of a bank have targets of their own. The estimated wires of the tree
+stage give a far tap about half its routed delay, so the ECO stage on the
+routed database moves each tap whose lead is more than 15 ps from 75 ps to a
+better tree net within 250 um, in four passes with the tap's delay fitted
+against distance on the extracted arrivals, and then sizes the taps still
+out of the window a step a pass. Moving more taps onto the mid-level nets of
+the tree spreads the registers' own arrivals, so each net takes at most two
+taps (record r09).
 
 The project's clock check reads the routed layout with one corner loaded at
 a time and judges the targets listed below. Insertion delay is reported at
@@ -534,7 +562,7 @@ multi-cut M5 to M6 rule needs an M6 shape 0.288 um wide. That is 38.1 ohm,
 or 12.8 mV at 0.337 mA, which is what sign-off read at bank 0 (record r08).
 
 The link band memories therefore get a grid of their own. Pairs of M5
-straps 0.216 um wide at a pitch of 2.816 um stand over the middle of each
+straps 0.408 um wide at a pitch of 2.816 um stand over the middle of each
 macro, two pairs over a bank, so that each pin has an M5 strap of its net
 within 1.03 um of its middle (5.2 ohm of M4). M6 straps 0.288 um wide at a
 pitch of 1.536 um a net join the M5 straps with multi-cut V5 vias, so that
@@ -608,8 +636,15 @@ Check                           What it judges                                 B
 ``tests/reset_x.sh``            No control output unknown after the power-up   ``tests/cases/reset_bad``
                                 reset, in four states
 ``tests/check_clock.py``        The clock targets of section 6                 ``tests/cases/clock_bad``
-``flow/ir_drop.tcl``            Static drop per rail and at the PHY supply     a limit of 0.5%
-                                pins, within 2%
+``tests/phy_drop.py``           Drop at the PHY supply pins, read from the     ``tests/cases/phy_drop_bad``
+                                node voltages of sign-off's drop analysis,
+                                within 2%
+``tests/check_keepout.py``      No cell in the PHY halo and no wire or via on  ``tests/cases/keepout_bad``
+                                M1 to M7 over the PHY, on the routed DEF
+``flow/phy_report.tcl``         Transmit and receive slack at the PHY pins at  an FF view with an 80 ps
+                                SS and FF, and the use of the 240 ps share     transmit hold
+``flow/model_check.tcl``        The tile's Liberty models against the flat     a model with one arc
+                                netlist with SPEF on the port paths            removed
 ``tests/check_floorplan.py``    Outline, utilization, halo and keep-out, pin   ``tests/cases/floorplan_bad``,
                                 sides, macro orientation, routing layers and   ``chain_bad``
                                 chains
@@ -621,7 +656,11 @@ Check                           What it judges                                 B
 
 The routed netlist is also proved equal to the RTL by the equivalence tool
 (``make equivalence``, see ``tools/README.rst``), with ``scan_en`` and
-``scan_mode`` held at 0.
+``scan_mode`` held at 0. A copy with one inverter of lane 0's sum of
+products made a buffer must be disproved with the point that differs
+(``make equivalence-lane-bad``). A copy with one sequencer gate changed ends
+without an answer and fails too (``make equivalence-bad``), which shows
+that some faults are found only as a failed proof.
 
 12 RTL freeze
 =============

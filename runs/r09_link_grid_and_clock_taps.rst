@@ -175,12 +175,16 @@ at SS.
 ===========
 
 Run r08 read +1.8 ps of hold at FF on ``ld_data`` against the 10 ps hold
-margin of the flow. On the final database the flat timing of
-``make model-check`` reads +16.3 ps at FF on the ``ld_`` inputs and +17.4 ps
-on the ``reg_`` inputs, and a flow session with the fast corner alone reads
-+26.5 ps from ``ld_data``, so the hold repair margin now reaches the port
-paths. The figure of sign-off stands in the record of the whole run that
-follows.
+margin of the flow. On the layout of section 3.3 the flat timing of
+``make model-check`` read +16.3 ps at FF on the ``ld_`` inputs and +17.4 ps
+on the ``reg_`` inputs, and a flow session with the fast corner alone read
++26.5 ps from ``ld_data``. On the final layout of section 5 the flat timing
+reads +25.9 ps on the ``ld_`` inputs and +15.7 ps on the ``reg_`` inputs.
+The hold repair margin therefore reaches the port paths, and no change was
+made for them. A session with both corners loaded takes the mean register
+arrival at FF 9 ps earlier than the fast corner alone, so the repair sees
+the input paths with that much less slack. The figure of sign-off stands in
+the record of the whole run that follows.
 
 5 Stacks of the link band grid
 ==============================
@@ -222,7 +226,29 @@ miss stands in ``signoff/pending`` with these figures. The lead still
 serves its purpose at FF: hold at SRAM inputs is met by 24.2 ps and the
 SRAM read paths keep 56.7 ps of setup at SS.
 
-6 Not checked
+6 Vias of the link band grid
+============================
+
+Before the whole run, the kit's DRC deck was run flat (as sign-off runs it)
+on a clip of the link band (x = 130 to 240 um, y = 0 to 52 um) of the
+final GDS, with only M4 to M9 and their vias kept, and on a clip of a lane
+pod with direct stacks only, for comparison. The link band showed three
+classes that the lane pod and the whole run r08 did not::
+
+    2156  M4.W.3      M4 vertical width an even multiple of its minimum width
+      21  V4.W.1      V4 narrower than 24 nm
+       9  V5.M5.EN.1  V5 enclosed by less than 11 nm of M5
+
+An M5 strap 0.216 um wide takes the kit's bar via to M4, whose M4 pad is
+96 nm tall (four times the M4 width), and the V5 bars left 9 nm of M5 beside
+the outer ones. The M5 straps are now 0.408 um wide, which makes the M4 to
+M5 vias the four-cut stack vias of the lane SRAMs, and the V5 bars stand
+0.12 um apart, which leaves 12 nm. The same clip of a floorplan built with
+these settings showed only classes that run r08 had (V4.M5.AUX.2,
+V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2, M8.W.2). The markers along the clip
+edges (M4.W.1, M7.W.5) are cuts of the clip and were left out.
+
+7 Not checked
 =============
 
 The drop of the final layout was not analysed again before the whole
