@@ -330,7 +330,7 @@ the registers behind the input ports included. The ports count from the
 mean register arrival, which the fast corner alone gives a few ps later
 than a session with both corners loaded, so the repair sees the port paths
 with less slack than sign-off does. On the final layout the inputs keep
-25.9 ps (``ld_``) and 15.7 ps (``reg_``) of hold at FF in the flat timing of
+33.7 ps (``ld_``) and 16.5 ps (``reg_``) of hold at FF in the flat timing of
 ``make model-check`` (record r09).
 
 5.2 PHY share

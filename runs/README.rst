@@ -29,6 +29,7 @@ r08     29fb4dd     sign-off     +17.5      0            +1.8                 0 
 r09     4fa9692     sign-off ir                                                          VSS 1.65%, VDD 1.71%
 r09     338900f     routed       +5.8       0            +11.5                0      SRAM lead 60.4-87.7 ps
 r09     a00d5e4     routed       +9.9       0            +12.5                0      one V6 column; 16 SRAM pins out
+r09     92934af     routed       +10.7      0            +13.7                0      M5 0.408 um; 1 SRAM pin out
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes

@@ -178,8 +178,8 @@ Run r08 read +1.8 ps of hold at FF on ``ld_data`` against the 10 ps hold
 margin of the flow. On the layout of section 3.3 the flat timing of
 ``make model-check`` read +16.3 ps at FF on the ``ld_`` inputs and +17.4 ps
 on the ``reg_`` inputs, and a flow session with the fast corner alone read
-+26.5 ps from ``ld_data``. On the final layout of section 5 the flat timing
-reads +25.9 ps on the ``ld_`` inputs and +15.7 ps on the ``reg_`` inputs.
++26.5 ps from ``ld_data``. On the final layout the flat timing reads
++33.7 ps on the ``ld_`` inputs and +16.5 ps on the ``reg_`` inputs.
 The hold repair margin therefore reaches the port paths, and no change was
 made for them. A session with both corners loaded takes the mean register
 arrival at FF 9 ps earlier than the fast corner alone, so the repair sees
@@ -198,33 +198,37 @@ M7 pads of 0.288 um, an odd multiple of the M7 width. Banks 0, 3 and 4 read
 about 2.5 mV more in the scratch analysis with the narrower stacks, below
 the banks with direct stacks.
 
-The layout changed with the stacks, and the clock taps with it. On the
-final layout the same ECO, with five size passes, leaves 16 of 43 SRAM
-clock pins outside the window, as listed below (``make clocks``).
+The layout changed with the stacks, and the clock taps with it. On that
+layout (scripts of commit ``a00d5e4``) the same ECO, with five size passes,
+left 16 of 43 SRAM clock pins outside the window (19.5 to 104.1 ps at SS),
+and a trial that gave the tree stage the fitted delay of a routed tap left
+the leads at the tree stage at -49.9 to 120.9 ps and was not kept. After
+the via change of section 6 (scripts of commit ``92934af``), the final
+layout leaves one pin outside, as listed below (``make clocks``).
 
 =====================================  ==========  ==========
 Figure                                 SS          FF
 =====================================  ==========  ==========
-SRAM clock lead min                    19.5 ps     4.7 ps
-SRAM clock lead mean                   58.6 ps     31.7 ps
-SRAM clock lead max                    104.1 ps    58.0 ps
-clk register skew                      42.3 ps     32.1 ps
-PHY pin minus registers                +3.1 ps     +2.2 ps
-SRAM input hold slack                  85.8 ps     24.2 ps
-SRAM read setup slack                  56.7 ps     217.3 ps
-SRAM write setup slack                 10.6 ps     271.2 ps
-Hold buffers, all                      3,097
-Hold buffers on SRAM inputs            505
+SRAM clock lead min                    37.0 ps     5.1 ps
+SRAM clock lead mean                   73.9 ps     38.1 ps
+SRAM clock lead max                    96.0 ps     50.2 ps
+clk register skew                      49.2 ps     36.6 ps
+PHY pin minus registers                -14.6 ps    -4.8 ps
+SRAM input hold slack                  90.7 ps     26.9 ps
+SRAM read setup slack                  75.0 ps     226.0 ps
+SRAM write setup slack                 17.8 ps     278.5 ps
+Hold buffers, all                      2,449
+Hold buffers on SRAM inputs            62
 =====================================  ==========  ==========
 
-A fourth trial gave the tree stage the fitted delay of a routed tap and no
-estimated passes. It left the leads at the tree stage at -49.9 to 120.9 ps,
-and it was not kept. On this layout the register tree has no net early
-enough within 250 um of several lane pods and of the banks, and moving more
+The pin outside is the clock pin of lane 0's select SRAM, at 37.0 ps. The
+register tree has no net early enough within reach of it, and moving more
 taps onto its mid-level nets spreads the register skew (attempt 2). The
-miss stands in ``signoff/pending`` with these figures. The lead still
-serves its purpose at FF: hold at SRAM inputs is met by 24.2 ps and the
-SRAM read paths keep 56.7 ps of setup at SS.
+result of the ECO rests on the layout, from all 43 pins met to 16 out on
+three layouts of one set of scripts, so the miss stands in
+``signoff/pending`` with the final figure. The lead still serves its
+purpose at FF: hold at the SRAM inputs is met by 26.9 ps with 62 hold
+buffers on them, and the SRAM read paths keep 75.0 ps of setup at SS.
 
 6 Vias of the link band grid
 ============================
