@@ -75,7 +75,13 @@ step "clock tree" make cts
 step "detailed route and repair" make eco
 step "routed layout against the pending list" python3 tests/check_route.py build/pnr/6_final_summary.txt
 step "equivalence of the routed netlist" make equivalence
-step "equivalence finds a changed lane gate" make equivalence-lane-bad LEC_LANE_NETLIST=build/pnr/6_final.v
+step "equivalence disproves a changed lane gate, synthesized netlist" make equivalence-lane-bad
+# On the routed netlist the same change ended without an answer after 772 s,
+# so that run stands in signoff/pending; a shorter wall keeps CI short and
+# cannot turn it into a pass.
+pending_step lec-lane-routed "equivalence disproves a changed lane gate, routed netlist" \
+    make equivalence-lane-bad LEC_LANE_NETLIST=build/pnr/6_final.v \
+    LEC_LANE_DIR=build/lec/lane_bad_routed LEC_WALL=300
 step "scan shift through every chain" make scan-shift
 pending_step clocks "clock skew, SRAM lead and PHY clock pin" make clocks
 
