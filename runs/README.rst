@@ -31,6 +31,7 @@ r09     338900f     routed       +5.8       0            +11.5                0 
 r09     a00d5e4     routed       +9.9       0            +12.5                0      one V6 column; 16 SRAM pins out
 r09     92934af     routed       +10.7      0            +13.7                0      M5 0.408 um; 1 SRAM pin out
 r10     92934af     PHY timing   +10.7                   +21.8                       tx at SS, hold at FF; keep-out clean
+r11     92934af     sign-off     +11.1      0            +13.0                0      SIGNOFF PASS; clean checkout
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
