@@ -564,34 +564,44 @@ or 12.8 mV at 0.337 mA, which is what sign-off read at bank 0 (record r08).
 The link band memories therefore get a grid of their own. Pairs of M5
 straps 0.408 um wide at a pitch of 2.816 um stand over the middle of each
 macro, two pairs over a bank, so that each pin has an M5 strap of its net
-within 1.03 um of its middle (5.2 ohm of M4). M6 straps 0.288 um wide at a
-pitch of 1.536 um a net join the M5 straps with multi-cut V5 vias, so that
-each carries the current of two pins (0.67 mA), and end in a stack of four
-cuts on each of V6, V7 and V8 (5.7 ohm) at every M9 strap of their net over
-the macro. The direct stacks stay in parallel. The drop budget of the path
-at a bank is given below.
+within about 1 um of its middle, joined to it by a four-cut stack via. M6
+straps 0.288 um wide at a pitch of 1.536 um a net join the M5 straps with
+four V5 bars each, so that each carries the current of two pins (0.67 mA),
+and end in a stack of one column of V6 bars at every M9 strap of their net
+over the macro. The stack keeps its M7 pad 0.288 um wide, an odd multiple
+of the M7 width, and its cuts 45 nm apart, as the deck requires. The drop
+budget of a pin's path through the grid is given below, with all of the
+pin's current on it.
 
 ===================================  ==========  ==========  ==========
 Part of the path                     R (ohm)     I (mA)      Drop (mV)
 ===================================  ==========  ==========  ==========
-M4 pin, middle to the M5 strap       5.2         0.25        1.3
-V4 and M5 strap to the M6 strap      12.5        0.25        3.1
-V5, M6 strap and stack to M9         up to 5.7   0.5         up to 2.9
-Sign-off, bank 0 (record r09)                                4.07
+M4 pin, middle to the M5 strap       5.2         0.34        1.8
+V4 (4 cuts), M5 to the M6 strap      3.8         0.34        1.3
+V5 (4 bars)                          3.0         0.67        2.0
+M6 strap to the M9 strap (4 um)      5.3         0.67        3.5
+V6 (4 bars), V7 (4), V8 (3)          6.2         0.67        4.2
+Sum                                                          12.8
 ===================================  ==========  ==========  ==========
+
+The sum is an upper bound. The direct stacks stay in parallel, and each
+pin reaches two M5 straps of its net, so sign-off reads 5.26 mV (0.84%) at
+bank 0 and at most 5.53 mV at the banks with this grid (record r11).
 
 The grid joins its M6 straps only to M9 straps over the macro itself, and
 the rows around a macro hold its halo to 1.08 um. Banks 1 and 2 stand back
 to back and lack an M9 strap of one net each, so they keep the direct
 stacks, and the grid generator adds an M9 strap over each of them for the
-missing net. They are the worst place on VSS, at 10.4 mV (1.65%). The PHY
-pins are the worst on VDD, at 10.8 mV (1.71%), because 7.8 mV of that falls
+missing net. Bank 1 is the worst memory on VSS, at 10.4 mV (1.65%), and
+the worst VSS node of the tile is the sized clock tap of bank 2's write
+clock beside it, at 11.65 mV (1.85%). The PHY pins are the worst on VDD, at
+10.8 mV (1.71%), because 7.8 mV of that falls
 on the 0.77 um of the PHY's own M8 pin between its middle and the edge of
 its VDD strap. The lane SRAMs keep the direct stacks too. They draw 9 mA
 over 109 pins a net (0.083 mA a pin) and drop 3.41 mV, and M6 straps over
-them would take the only horizontal signal layer over the pods. Both rails
-stay 0.3% or more under the 2% limit, which leaves that share of the chip's
-budget to the level above (record r09).
+them would take the only horizontal signal layer over the pods. The rails
+stay 0.29% (VDD) and 0.15% (VSS) under the 2% limit, which is the share
+left to the level above (record r11).
 
 10 Layers
 =========
