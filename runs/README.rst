@@ -32,6 +32,7 @@ r09     a00d5e4     routed       +9.9       0            +12.5                0 
 r09     92934af     routed       +10.7      0            +13.7                0      M5 0.408 um; 1 SRAM pin out
 r10     92934af     PHY timing   +10.7                   +21.8                       tx at SS, hold at FF; keep-out clean
 r11     92934af     sign-off     +11.1      0            +13.0                0      SIGNOFF PASS; clean checkout
+r12     92934af     release      +11.1      0            +13.0                0      SIGNOFF PASS, --release
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
