@@ -79,7 +79,7 @@ $(PNR_DIR)/3_groute.odb: $(PNR_DIR)/groute.md5
 
 cts: $(PNR_DIR)/4_cts.odb
 
-$(PNR_DIR)/cts.md5: $(PNR_DIR)/3_groute.odb $(FUNC_SDC) flow/settings.tcl flow/cts.tcl flow/clock_taps.tcl
+$(PNR_DIR)/cts.md5: $(PNR_DIR)/3_groute.odb $(FUNC_SDC) flow/settings.tcl flow/cts.tcl flow/clock_taps.tcl flow/sram_clock.tcl
 	$(stamp)
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.md5
@@ -101,7 +101,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.md5
 # and fill
 eco: $(PNR_DIR)/6_final.odb
 
-$(PNR_DIR)/eco.md5: $(PNR_DIR)/5_route.odb $(FUNC_SDC) flow/settings.tcl flow/eco.tcl flow/clock_taps.tcl
+$(PNR_DIR)/eco.md5: $(PNR_DIR)/5_route.odb $(FUNC_SDC) flow/settings.tcl flow/eco.tcl flow/clock_taps.tcl flow/sram_clock.tcl
 	$(stamp)
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/eco.md5

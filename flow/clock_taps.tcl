@@ -99,18 +99,35 @@ proc sta_pin {iterm} {
     -filter "name == [[$iterm getMTerm] getName]"]
 }
 
-# A tap is a buffer at the macro pin, fed from the tree net whose late
-# arrival, with the tap's own delay and its wire, is nearest to the mean of
-# the macro's registers less its lead. Far drivers are priced by distance,
-# and each net feeds at most a few taps, so that no branch of the tree is
-# slowed.
-proc pick_tree_net {root x y target tap_delay {wire_delay 0.0} {radius ""}} {
+# Nets above a set of register clock pins, up to the root of their tree
+proc branch_nets {clock_pins} {
+  set found [dict create]
+  foreach pin $clock_pins {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [[$inst findITerm [get_property $pin name]] getNet]
+    while {$net ne "NULL" && ![dict exists $found [$net getName]]} {
+      dict set found [$net getName] $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} break
+      set net [[$buffer findITerm A] getNet]
+    }
+  }
+  return [dict values $found]
+}
+
+# A tap is a buffer at the macro pin, fed from the net whose late arrival,
+# with the tap's own delay and its wire, is nearest to the mean of the
+# macro's registers less its lead. Far drivers are priced by distance, and
+# each net feeds at most a few taps, so that no branch of the tree is slowed.
+proc pick_tree_net {nets x y target tap_delay {wire_delay 0.0} {radius ""}} {
   if {$radius eq ""} {
     set radius $::hang_radius
   }
   set best "NULL"
   set best_error 1e9
-  foreach net [tree_nets $root] {
+  foreach net $nets {
     if {[string match $::tap_prefix* [$net getName]]} continue
     if {[dict exists $::taps_on_net [$net getName]] &&
         [dict get $::taps_on_net [$net getName]] >= $::taps_per_net} continue
@@ -128,7 +145,7 @@ proc pick_tree_net {root x y target tap_delay {wire_delay 0.0} {radius ""}} {
     }
   }
   if {$best eq "NULL"} {
-    error "no net of the tree of [$root getName] within $radius um of ($x, $y)"
+    error "no net of the tree within $radius um of ($x, $y)"
   }
   dict incr ::taps_on_net [$best getName]
   return $best

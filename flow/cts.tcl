@@ -36,14 +36,14 @@ set_placement_padding -instances $spread_cells -left $spread_padding -right $spr
 
 # The tree builder would give the memories and the PHY a macro tree of their
 # own, balanced apart from the registers. Their clock pins are taken off clk
-# here and joined to the register tree once it stands, at a chosen depth.
+# here and joined again once the register tree stands.
 set held_pins {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name in $sram_masters} {
     set lead $sram_clock_lead
   } elseif {[$inst getName] eq $phy_instance} {
-    set lead 0
+    set lead $phy_clock_lead
   } else {
     continue
   }
@@ -66,62 +66,164 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 detailed_placement
 estimate_parasitics -placement
 
-# --------------------------------------------------------------------------
-# Macro clock pins onto the register tree
-# --------------------------------------------------------------------------
-
 source $flow_dir/clock_taps.tcl
+source $flow_dir/sram_clock.tcl
 
+# --------------------------------------------------------------------------
+# PHY clock pin on the register tree
+# --------------------------------------------------------------------------
+
+# The PHY clock pin hangs on the branch of its transmit registers, so that
+# the two clock paths share all but their last levels. On another branch
+# the derates act on about 100 ps of tree apart on each side, and every
+# transmit pin needed hold buffers that cost 82 ps of its setup share.
 set taps_on_net [dict create]
+set tried [dict create]
 set taps {}
-set tap_index 0
+set sram_pins {}
 foreach held $held_pins {
   lassign $held iterm root lead
+  if {[[$iterm getInst] getName] ne $phy_instance} {
+    lappend sram_pins $iterm
+    continue
+  }
+  set cell [get_cells [[$iterm getInst] getName]]
+  set nets [branch_nets [neighbour_registers $cell 0]]
   set target [expr {[register_arrival $iterm max] - $lead}]
   lassign [box_centre [$iterm getBBox]] x y
-  set net [pick_tree_net $root $x $y $target $tap_delay_guess]
+  set net [pick_tree_net $nets $x $y $target $tap_delay_guess]
   $iterm connect $net
-  set tap_name $tap_prefix$tap_index
-  insert_buffer -buffer_cell $clock_tap_buffer -net [$net getName] -load_pins [sta_pin $iterm] \
+  set tap_name ${tap_prefix}phy
+  insert_buffer -buffer_cell $phy_tap_buffer -net [$net getName] -load_pins [sta_pin $iterm] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $tap_name -net_name $tap_name
-  lappend taps [list $iterm $root $lead [[[$iterm getNet] getFirstOutput] getInst]]
-  incr tap_index
+  lappend taps [list $iterm $nets $lead [[[$iterm getNet] getFirstOutput] getInst]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Later passes know each tap's real delay and move the taps that missed their
-# target by more than the tolerance.
+# Later passes know the tap's real delay and move it when it missed its
+# target by more than the tolerance. A net tried before is not tried again,
+# and the tap then stays on the best net measured.
 for {set pass 1} {$pass <= $tap_passes} {incr pass} {
   set moved 0
   foreach tap $taps {
-    lassign $tap iterm root lead tap_inst
+    lassign $tap iterm nets lead tap_inst
     set target  [expr {[register_arrival $iterm max] - $lead}]
     set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-    if {abs($arrival - $target) <= $tap_tolerance} continue
     set tap_input [$tap_inst findITerm A]
     set old_net   [$tap_input getNet]
+    dict set tried [$old_net getName] [list $old_net [expr {abs($arrival - $target)}]]
+    puts [format "phy clock tap, pass %d: arrival %.1f ps, target %.1f ps, on %s" $pass $arrival $target \
+      [$old_net getName]]
+    if {abs($arrival - $target) <= $tap_tolerance} continue
     set tap_delay [expr {$arrival - [get_property [sta_pin [$old_net getFirstOutput]] arrival_max_rise]}]
     dict incr taps_on_net [$old_net getName] -1
     lassign [box_centre [$tap_inst getBBox]] x y
-    set net [pick_tree_net $root $x $y $target $tap_delay]
-    if {$net ne $old_net} {
-      $tap_input disconnect
-      $tap_input connect $net
-      incr moved
+    set net [pick_tree_net $nets $x $y $target $tap_delay]
+    if {[dict exists $tried [$net getName]]} {
+      set best [lindex [lsort -real -index 1 [dict values $tried]] 0 0]
+      if {$best ne $old_net} {
+        $tap_input disconnect
+        $tap_input connect $best
+      }
+      puts "phy clock tap: stays on [$best getName], the best net measured"
+      continue
     }
+    $tap_input disconnect
+    $tap_input connect $net
+    incr moved
   }
   estimate_parasitics -placement
-  puts "clock taps: [llength $taps], moved in pass $pass: $moved"
   if {$moved == 0} break
 }
 
-foreach tap $taps {
-  lassign $tap iterm root lead tap_inst
-  puts [format "clock tap %-10s %-44s on %s" [$tap_inst getName] \
-    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [[[$tap_inst findITerm A] getNet] getName]]
+# --------------------------------------------------------------------------
+# SRAM clock branch
+# --------------------------------------------------------------------------
+
+# The branch starts on the net of the tree's root buffer.
+set port_net [[$block findBTerm clk] getNet]
+set take_off "NULL"
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root_buffer [$iterm getInst]
+    set take_off [[$root_buffer findITerm Y] getNet]
+  }
 }
+if {$take_off eq "NULL"} {
+  error "no root buffer on clk"
+}
+foreach iterm $sram_pins {
+  $iterm connect $take_off
+}
+
+set columns [open_columns]
+set bands [sram_bands $sram_pins]
+set branch {}
+set index 0
+foreach band $bands {
+  set row  [band_row $band]
+  set name $sram_prefix$index
+  set leaves [band_leaves $band]
+  set band_root [band_tree $take_off $leaves [band_depth $leaves] $row ${name}_ $sram_root_fanout]
+  set path [chain_path [inst_location $root_buffer] [inst_location $band_root] $columns]
+  set stages [min_stages $path]
+  set chain [build_chain $take_off $band_root $path $stages ${name}_chain]
+  lappend branch [list $band $band_root $path $chain $name]
+  puts [format "sram clock band %d: %d pins, row at %.2f um, chain of %.0f um, %d stages" \
+    $index [llength $band] $row [path_length $path] $stages]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Each pass sets a band's stage count from its error and the measured delay
+# of one stage, never below the count that its length needs.
+for {set pass 1} {$pass <= $sram_clock_passes} {incr pass} {
+  set changed 0
+  set updated {}
+  foreach entry $branch {
+    lassign $entry band band_root path chain name
+    set error [band_error $band]
+    set delay [stage_delay $chain]
+    set stages [expr {max([min_stages $path], [llength $chain] + round($error / $delay))}]
+    puts [format "sram clock %s, pass %d: lead error %+.1f ps, stage %.1f ps, %d -> %d stages" \
+      $name $pass $error $delay [llength $chain] $stages]
+    if {$stages != [llength $chain]} {
+      if {[llength $chain] > 0} {
+        remove_buffers [lmap stage $chain {get_cells [$stage getName]}]
+      }
+      set chain [build_chain $take_off $band_root $path $stages ${name}_chain]
+      incr changed
+    }
+    lappend updated [list $band $band_root $path $chain $name]
+  }
+  set branch $updated
+  if {$changed == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The band root takes the size that leaves the smallest error.
+foreach entry $branch {
+  lassign $entry band band_root path chain name
+  set best ""
+  set best_error 1e9
+  foreach size $sram_root_sizes {
+    $band_root swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set error [band_error $band]
+    if {abs($error) < $best_error} {
+      set best $size
+      set best_error [expr {abs($error)}]
+    }
+  }
+  $band_root swapMaster [[ord::get_db] findMaster $best]
+  puts [format "sram clock %s: root %s, lead error %.1f ps" $name $best $best_error]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
 # Constraints behind the tree

@@ -60,141 +60,100 @@ puts "routed: $routed_slew_misses slew and $routed_cap_misses capacitance violat
 # Case analysis hides the slew of the scan enable and reset bypass nets,
 # which sign-off still judges, so they are repaired with it off.
 # --------------------------------------------------------------------------
-# SRAM clock taps by routed arrival
+# SRAM clock branch on routed wires
 # --------------------------------------------------------------------------
 
-# The taps were hung at the tree stage on estimated wires. Routed, the wire
-# from a tree net to a tap far from it is several times slower than the
-# estimate, so those SRAM pins lag. Each pass fits the taps' delay against
-# the distance to their tree net from the extracted arrivals, moves every tap
-# whose lead at SS is out of the window, and routes the moved nets again.
+# The branch was set on estimated wires. Each pass moves a band whose mean
+# lead is off the plan by more than the tolerance: by whole chain stages at
+# the band's root, or by the root's size when less than a stage is missing.
+# A pin still out by more than its own tolerance then gets its leaf sized.
 source $flow_dir/clock_taps.tcl
+source $flow_dir/sram_clock.tcl
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-set sram_taps {}
+set sram_pins {}
 foreach inst [$block getInsts] {
-  if {![string match $tap_prefix* [$inst getName]]} continue
-  foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[[$load getInst] getMaster] getName] in $sram_masters} {
-      lappend sram_taps [list $inst $load]
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
+      lappend sram_pins $iterm
     }
   }
 }
+set bands [sram_bands $sram_pins]
 
-# The root of a tap is the first net above it that a buffer does not drive.
-proc tree_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
+proc step_size {inst sizes step} {
+  set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+  set next  [expr {$index + $step}]
+  if {$index < 0 || $next < 0 || $next >= [llength $sizes]} {
+    return 0
   }
-  return $net
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
+  return 1
 }
 
-proc tap_distance {tap_inst net} {
-  lassign [box_centre [$tap_inst getBBox]] x y
-  lassign [box_centre [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
-  return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
-}
-
-proc tap_delay {tap_inst iterm} {
-  set net [[$tap_inst findITerm A] getNet]
-  return [expr {[get_property [sta_pin $iterm] arrival_max_rise] - \
-    [get_property [sta_pin [$net getFirstOutput]] arrival_max_rise]}]
-}
-
-# Mid-level nets of the tree drive few buffers, so here each may take a few
-# more taps than at the tree stage.
-set taps_per_net $eco_taps_per_net
-for {set pass 1} {$pass <= $eco_tap_passes} {incr pass} {
-  # Delay of a tap against the distance to its tree net, least squares
-  set sums {0.0 0.0 0.0 0.0}
-  foreach entry $sram_taps {
-    lassign $entry tap_inst iterm
-    set distance [tap_distance $tap_inst [[$tap_inst findITerm A] getNet]]
-    set delay [tap_delay $tap_inst $iterm]
-    lassign $sums sum_x sum_y sum_xx sum_xy
-    set sums [list [expr {$sum_x + $distance}] [expr {$sum_y + $delay}] \
-      [expr {$sum_xx + $distance * $distance}] [expr {$sum_xy + $distance * $delay}]]
-  }
-  lassign $sums sum_x sum_y sum_xx sum_xy
-  set count [llength $sram_taps]
-  set slope [expr {($count * $sum_xy - $sum_x * $sum_y) / ($count * $sum_xx - $sum_x * $sum_x)}]
-  set slope [expr {max(0.0, $slope)}]
-  set intercept [expr {($sum_y - $slope * $sum_x) / $count}]
-  puts [format "clock taps, pass %d: delay %.1f ps + %.3f ps/um" $pass $intercept $slope]
-
-  set taps_on_net [dict create]
-  foreach entry $sram_taps {
-    dict incr taps_on_net [[[[lindex $entry 0] findITerm A] getNet] getName]
-  }
-
+for {set pass 1} {$pass <= $eco_branch_passes} {incr pass} {
   global_route -start_incremental
-  set moved 0
-  foreach entry $sram_taps {
-    lassign $entry tap_inst iterm
-    set registers [register_arrival $iterm max]
-    set lead [expr {$registers - [get_property [sta_pin $iterm] arrival_max_rise]}]
-    if {abs($lead - $sram_clock_lead) <= $eco_lead_tolerance} continue
-    set tap_input [$tap_inst findITerm A]
-    set old_net   [$tap_input getNet]
-    dict incr taps_on_net [$old_net getName] -1
-    lassign [box_centre [$tap_inst getBBox]] x y
-    set net [pick_tree_net [tree_root $old_net] $x $y [expr {$registers - $sram_clock_lead}] \
-      $intercept $slope $eco_hang_radius]
-    puts [format "clock tap %-16s %-46s lead %6.1f ps, %s -> %s" [$tap_inst getName] \
-      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $lead [$old_net getName] [$net getName]]
-    if {$net ne $old_net} {
-      $tap_input disconnect
-      $tap_input connect $net
-      incr moved
+  set changed 0
+  set index 0
+  foreach band $bands {
+    lassign [band_branch [lindex $band 0]] chain band_root
+    set error [band_error $band]
+    set delay [stage_delay $chain]
+    set stages [expr {round($error / $delay)}]
+    set action "kept"
+    if {abs($error) <= $eco_lead_tolerance} {
+      set stages 0
+    } elseif {$stages > 0} {
+      set location [inst_location $band_root]
+      for {set k 1} {$k <= $stages} {incr k} {
+        set name ${sram_prefix}${index}_chain_eco${pass}_$k
+        insert_buffer -buffer_cell $sram_chain_buffer -net [[[$band_root findITerm A] getNet] getName] \
+          -load_pins [get_pins [$band_root getName]/A] -location $location \
+          -buffer_name $name -net_name ${name}_net
+      }
+      set action "$stages stages added"
+    } elseif {$stages < 0 && [llength $chain] > 1} {
+      set count [expr {min(-$stages, [llength $chain] - 1)}]
+      remove_buffers [lmap stage [lrange $chain end-[expr {$count - 1}] end] {get_cells [$stage getName]}]
+      set action "$count stages removed"
+    } elseif {[step_size $band_root $sram_root_sizes [expr {$error > 0 ? -1 : 1}]]} {
+      set action "root now [[$band_root getMaster] getName]"
+    } else {
+      set action "out of sizes"
     }
+    if {$action ni {kept "out of sizes"}} {
+      incr changed
+    }
+    puts [format "sram clock band %d, pass %d: lead error %+.1f ps, stage %.1f ps, %s" \
+      $index $pass $error $delay $action]
+    incr index
   }
-  puts "clock taps, pass $pass: $moved of [llength $sram_taps] moved"
-  global_route -end_incremental
-  if {$moved == 0} break
-  detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
-    -droute_end_iter $route_iterations
-  extract_both $build_dir/6_taps.spef
-}
 
-# Taps still out of the window are sized a step a pass, which moves their
-# own delay without loading the tree.
-for {set pass 1} {$pass <= $eco_size_passes} {incr pass} {
-  global_route -start_incremental
-  set sized 0
-  foreach entry $sram_taps {
-    lassign $entry tap_inst iterm
-    set lead [expr {[register_arrival $iterm max] - [get_property [sta_pin $iterm] arrival_max_rise]}]
-    set step 0
-    if {$lead < $sram_clock_lead - $eco_lead_tolerance} {
-      set step 1
-    } elseif {$lead > $sram_clock_lead + $eco_lead_tolerance} {
-      set step -1
+  if {$changed == 0} {
+    foreach iterm $sram_pins {
+      set error [expr {[pin_lead $iterm] - $sram_clock_lead}]
+      if {abs($error) <= $eco_pin_tolerance} continue
+      set leaf [pin_leaf $iterm]
+      if {[step_size $leaf $tap_sizes [expr {$error > 0 ? -1 : 1}]]} {
+        incr changed
+        puts [format "sram clock leaf %-24s %-44s lead error %+.1f ps, now %s" [$leaf getName] \
+          "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $error [[$leaf getMaster] getName]]
+      }
     }
-    set index [lsearch -exact $tap_sizes [[$tap_inst getMaster] getName]]
-    set next [expr {$index + $step}]
-    if {$step == 0 || $index < 0 || $next < 0 || $next >= [llength $tap_sizes]} continue
-    $tap_inst swapMaster [[ord::get_db] findMaster [lindex $tap_sizes $next]]
-    incr sized
-    puts [format "clock tap %-16s lead %6.1f ps, now %s" [$tap_inst getName] $lead [lindex $tap_sizes $next]]
   }
-  puts "clock taps, size pass $pass: $sized of [llength $sram_taps] sized"
-  if {$sized > 0} {
+  if {$changed > 0} {
     detailed_placement
   }
   global_route -end_incremental
-  if {$sized == 0} break
+  puts "sram clock branch, pass $pass: $changed changes"
+  if {$changed == 0} break
   detailed_route \
     -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer \
     -droute_end_iter $route_iterations
-  extract_both $build_dir/6_taps.spef
+  extract_both $build_dir/6_branch.spef
 }
 
 global_route -start_incremental

@@ -146,7 +146,8 @@ set link_bar_cut_pitch {0.12 0.12}
 # Placement
 # --------------------------------------------------------------------------
 
-set place_density      0.60
+# A second layout for a check of the clock scripts takes LEU_PLACE_DENSITY.
+set place_density      [env_or LEU_PLACE_DENSITY 0.60]
 set place_seed         1
 set setup_margin       0
 set setup_passes       20
@@ -172,16 +173,35 @@ set clock_max_skew     25
 set clock_ndr          none
 set sram_masters       {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set macro_clock_pins   {clk rclk wclk}
-set sram_clock_lead    75
 set phy_instance       u_phy
-set clock_tap_buffer   BUFx4_ASAP7_75t_L
+set phy_clock_lead     15
+set phy_tap_buffer     BUFx12f_ASAP7_75t_L
 set tap_prefix         clock_tap_
 set tap_delay_guess    25
 set tap_tolerance      10
-set tap_passes         3
+set tap_passes         4
 set taps_per_net       2
 set hang_radius        150.0
 set hang_distance_cost 0.1
+
+# SRAM clock branch (plan section 6.1). Pins further apart than the band gap
+# in y belong to different bands. Columns are gaps of at least the width
+# between macros taller than the column height.
+set sram_clock_lead    75
+set sram_prefix        sram_clock_
+set sram_band_gap      20.0
+set sram_row_offset    1.5
+set sram_column_height 60.0
+set sram_column_width  6.0
+set sram_leaf_buffers  {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_leaf_span     15.0
+set sram_node_buffer   BUFx12f_ASAP7_75t_L
+set sram_root_fanout   4
+set sram_chain_buffer  BUFx12f_ASAP7_75t_L
+set sram_chain_pitch   160.0
+set sram_stage_delay   28.0
+set sram_clock_passes  4
+set sram_root_sizes    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set hold_margin        10
 
 # --------------------------------------------------------------------------
@@ -200,13 +220,12 @@ set route_iterations   64
 set eco_slew_margin    10
 set eco_cap_margin     10
 set eco_setup_margin   10
-# SRAM clock taps whose routed lead is further than this from the plan move,
-# to a tree net within the radius.
-set eco_lead_tolerance 15
-set eco_hang_radius    250.0
-set eco_tap_passes     4
-set eco_taps_per_net   2
-set eco_size_passes    5
+# A band of SRAM clock pins whose mean routed lead is off the plan by more
+# than the lead tolerance is moved, and a pin off by more than the pin
+# tolerance gets its leaf sized.
+set eco_lead_tolerance 10
+set eco_pin_tolerance  20
+set eco_branch_passes  4
 set tap_sizes          {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                         BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
