@@ -387,8 +387,8 @@ the PHY pins. At most 28% of cells may be SLVT.
 6 Clocks
 ========
 
-One tree from ``clk`` reaches the registers, the clock gates, the 38 SRAM
-clock pins and the PHY clock pin. A second small tree from ``hclk`` reaches
+One tree from ``clk`` reaches the registers, the clock gates, the 43 clock
+pins of the 38 SRAMs and the PHY clock pin. A second small tree from ``hclk`` reaches
 the host side of the register port, its synchronizers and the host reset
 synchronizer. ``clk`` and ``hclk`` are asynchronous. Paths between them pass
 only through ``leu_sync`` and the captured request fields of the register
@@ -407,20 +407,74 @@ tree, together with the count of hold buffers on SRAM inputs.
 The PHY's arcs count from its clock pin and already include its 60 ps
 internal insertion delay. Its clock pin is therefore balanced to the
 transmit and receive registers, with no offset for the internal delay, and
-the 30 ps skew of section 5.2 is the allowance between them.
+the 30 ps skew of section 5.2 is the allowance between them. The pin hangs
+through one BUFx12f tap on a net of the branch that clocks the transmit
+registers, aimed at 15 ps ahead of the registers' mean. On another branch
+of the tree the two clock paths part near the root, the 5% derates act on
+about 100 ps of tree on each side, and the reconvergence credit returns only
+about 13 ps at FF. The FF hold check at a transmit pin (20 ps, 8 ps
+uncertainty) was then short by up to 3 ps without buffers, so hold repair
+put buffers in front of all 65 transmit pins, which took 82 ps of the
+transmit share at SS (record r10). On the registers' own branch the credit
+covers most of the derates. Pins whose FF hold slack still falls under the
+10 ps repair margin get one hold buffer instead of two, and transmit keeps
+about 60 ps of its share at SS (record r13).
 
-Each SRAM clock pin is taken off the tree before it is built and hung on
-the register tree afterwards through a tap buffer, on the tree net whose
-arrival gives the lead. The lead of a register file clock pin counts from
-the registers of the inputs checked against that pin, so the read and write
-clocks of a bank have targets of their own. The estimated wires of the tree
-stage give a far tap about half its routed delay, so the ECO stage on the
-routed database moves each tap whose lead is more than 15 ps from 75 ps to a
-better tree net within 250 um, in four passes with the tap's delay fitted
-against distance on the extracted arrivals, and then sizes the taps still
-out of the window a step a pass. Moving more taps onto the mid-level nets of
-the tree spreads the registers' own arrivals, so each net takes at most two
-taps (record r09).
+6.1 SRAM clock branch
+---------------------
+
+The 43 SRAM clock pins (32 lane SRAMs, the sequencer SRAM and the read and
+write clocks of five banks) hang on a branch of their own. It is taken off
+the net of the tree's root buffer, so that its insertion is set by its own
+buffers and not by whichever register net lies near a pin. The branch
+serves three bands of pins, each a row of clock pins at one height: the
+upper lanes, the lower lanes and the link band. A band gets a tree laid
+along the row just above its macros, and a chain of buffers from the root
+buffer to the band's tree.
+
+The target insertion of a band is the mean arrival of the registers that
+feed its pins less the 75 ps lead. The register tree gives a mean insertion
+of about 354 ps at SS on the estimated wires of the tree stage, so the
+branch aims at about 280 ps.
+
+The depth of the branch is set by the 25 fF clock pin of each SRAM. A BUFx4
+leaf with three such pins gave a 275 ps slew in a first trial, so each leaf
+drives one macro (BUFx6f for one pin, BUFx12f for the two clocks of a bank)
+or the two facing macros of a lane pod, whose pins are 11.6 um apart
+(BUFx12f). A lane band thus has eight leaves and the link band six. The
+band's root (BUFx12f, sized later) drives up to four nodes (BUFx12f), and
+each node two leaves, so that every pin of a band sits at the same depth of
+three buffers below the chain. A node with one leaf still gets its buffer.
+Each level costs 30 to 45 ps at SS, so a band's tree takes 110 to 130 ps.
+
+The chain starts with a BUFx12f beside the root buffer, which keeps the root
+net short, and its other stages share the path to the band's root at no
+more than 160 um apart. The path follows a column between the lane pods,
+which is free of macros from the top strip to the link band. A stage costs
+20 ps at a short pitch and up to 50 ps at 150 um. The link band, 300 um
+from the root, needs two stages, and the lower lanes two. The tree stage
+then measures each band's mean lead and sets its stage count to the error
+over the delay of one stage, in up to four passes, and gives the band's
+root the size (BUFx4 to BUFx16f) that leaves the smallest error. The upper
+lanes, 65 um from the root, end with five stages.
+
+The lead has a window of 75 +- 25 ps at SS. The tree stage sets each band's
+mean to within about 5 ps. The balanced trees spread the pins of a band by
+up to 25 ps, so 12 ps either side of its mean, and the registers' mean per
+pin varies by a few picoseconds within a band. The ECO stage on the routed
+database moves a band whose mean routed lead is more than 10 ps off 75 ps
+by whole chain stages at its root, or by the root's size when less than a
+stage is missing, and then sizes the leaf of a pin that is more than 20 ps
+off. The worst pin is then within 10 + 12 = 22 ps of 75 ps.
+
+The branch's delays scale with the cells' from SS to FF. Register insertion
+goes from 354 to 189 ps (a ratio of 0.53), so the 75 ps lead becomes about
+40 ps at FF, and the pins lie between 30 and 50 ps. The hold check at an
+SRAM input (50 ps (est.) and 8 ps uncertainty) then needs 28 ps of flop and
+wire delay at worst, which the clock-to-output of a flop gives at FF.
+
+6.2 Clock targets
+-----------------
 
 The project's clock check reads the routed layout with one corner loaded at
 a time and judges the targets listed below. Insertion delay is reported at
