@@ -80,41 +80,39 @@ The write-back merge of R4 was found in the spine after the first routing,
 because the placer pulled it towards the lanes. A placement region now holds
 it beside the banks (record r06).
 
-The measurements for R8 on the final layout (record r09, section 5) are
-listed below. The lead is outside 50 to 100 ps at one of the 43 SRAM clock
-pins at SS (lane 0's select SRAM), so the fix in the plan is not fully met,
-and the miss stands in ``signoff/pending``. Hold at the SRAM inputs is met
-at both corners, with hold buffers on those inputs.
+The measurements for R8 on the layout of release 1.1 (record r13, section
+2) are listed below. Every SRAM clock pin leads its registers by 50 to
+100 ps at SS, and hold at the SRAM inputs is met at both corners.
 
 ====================================  =============  =============
 Figure                                SS             FF
 ====================================  =============  =============
-SRAM clock lead, min / mean / max     37.0 / 73.9    5.1 / 38.1
-(ps)                                  / 96.0         / 50.2
-Worst hold slack at SRAM inputs (ps)  90.7           26.9
-Hold buffers on SRAM inputs           62 of 2,449    62 of 2,449
+SRAM clock lead, min / mean / max     62.0 / 71.9    30.1 / 38.5
+(ps)                                  / 84.1         / 46.9
+Worst hold slack at SRAM inputs (ps)  84.3           26.7
+Hold buffers on SRAM inputs           23 of 1,679    23 of 1,679
 ====================================  =============  =============
 
-The final run that covers each row is listed below. Record r11 is the
-whole sign-off run of the final layout from a clean checkout (``make
-signoff``), whose bench check runs every test named above, and record r09
-holds the final clock measurements.
+The final run that covers each row is listed below. Record r14 is the
+whole sign-off run of release 1.1 from a clean checkout (``make signoff``),
+whose bench check runs every test named above, and record r13 holds the
+clock measurements of the same layout.
 
 ======  ======================================================================
 Row     Final run
 ======  ======================================================================
-R1      Record r11, bench check (``+test=import``)
-R2      Record r01 (``LANES``), record r11 (bench and the workload figure)
-R3      Record r11 (placement, goals) and ``tests/check_floorplan.py`` in it
-R4      Record r11 (slack of the bank read and write-back paths), bench check
+R1      Record r14, bench check (``+test=import``)
+R2      Record r01 (``LANES``), record r14 (bench and the workload figure)
+R3      Record r14 (placement, goals) and ``tests/check_floorplan.py`` in it
+R4      Record r14 (slack of the bank read and write-back paths), bench check
         (``+test=loop``)
-R5      Record r11, bench check (``+test=order``)
-R6      Record r11, bench check (``+test=reset``, ``+test=crossing``) and the
+R5      Record r14, bench check (``+test=order``)
+R6      Record r14, bench check (``+test=reset``, ``+test=crossing``) and the
         four-state reset run of ``make signoff``
-R7      Record r11 (size)
-R8      Record r09 (final layout, ``make clocks``), record r11 (``make clocks``
+R7      Record r14 (size)
+R8      Record r13 (``make clocks``), record r14 (``make clocks``
         in ``make signoff``)
-C1-C6   Record r11, bench check (the tests named in section 3)
+C1-C6   Record r14, bench check (the tests named in section 3)
 ======  ======================================================================
 
 3 Further cases

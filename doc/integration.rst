@@ -15,10 +15,13 @@ listed in "Dawn-LEU tile and link PHY views and models", section 6.1, and the
 tile is not signed off ("Dawn-LEU logic evaluation tile", section 2).
 
 Every figure read from a layout or a run stands in a table with a Run
-column, which names the run it was read from. "r09 final" is the final
-layout of record r09 (commit ``92934af``), read from its committed views and
-its reports. The sign-off figures of that layout come from the whole
-sign-off run of record r11, made from a clean checkout of that commit.
+column, which names the run it was read from. "r14 final" is the layout of
+release 1.1 (commit ``f4b4459``), read from its committed views and its
+reports, and made again by the whole sign-off run of record r14 from a
+clean checkout of that commit. The floorplan, pin, grid and scan scripts
+are those of release 1.0, so the pins, straps and chains are the same as in
+that release. The sign-off figures come from the runs of records r14 and
+r15.
 Cells that no record gives read "to be measured". Figures marked (est.) rest
 on the typical-only SRAM views or on the PHY's own views (section 10).
 Coordinates are in um from the lower left corner of the tile in R0.
@@ -40,16 +43,16 @@ their order along the edge. Spans and positions are those of the pin centres.
 ======  =====  ===========================================  =====  ======================  ==========
 Edge    Layer  Ports                                        Pins   Span (um)               Run
 ======  =====  ===========================================  =====  ======================  ==========
-Top     M5     ``ld_ready``, ``ld_valid``, ``ld_data``,     86     x = 151.020 to 263.532  r09 final
+Top     M5     ``ld_ready``, ``ld_valid``, ``ld_data``,     86     x = 151.020 to 263.532  r14 final
                ``rst_n``, ``sync_start``, ``clk``,
                ``trace_result``, ``trace_valid``
-Left    M4     ``reg_wdata``, ``reg_addr``, ``reg_rdata``,  73     y = 151.020 to 183.756  r09 final
+Left    M4     ``reg_wdata``, ``reg_addr``, ``reg_rdata``,  73     y = 151.020 to 183.756  r14 final
                ``reg_write``, ``reg_ack``, ``reg_req``,
                ``hclk``, ``hrst_n``
-Right   M4     ``scan_en``, ``scan_out``, ``scan_in``,      36     y = 151.020 to 184.140  r09 final
+Right   M4     ``scan_en``, ``scan_out``, ``scan_in``,      36     y = 151.020 to 184.140  r14 final
                ``scan_mode``
-Bottom  none   none                                         0                              r09 final
-Total                                                       195                            r09 final
+Bottom  none   none                                         0                              r14 final
+Total                                                       195                            r14 final
 ======  =====  ===========================================  =====  ======================  ==========
 
 The side pins are kept to the spine (y = 150.96 to 200.88 um), because the
@@ -59,8 +62,8 @@ The clock pins are placed as given in the following table.
 ========  =====  =====  ==============  ==========
 Pin       Edge   Layer  Centre (um)     Run
 ========  =====  =====  ==============  ==========
-``clk``   Top    M5     x = 172.236     r09 final
-``hclk``  Left   M4     y = 183.084     r09 final
+``clk``   Top    M5     x = 172.236     r14 final
+``hclk``  Left   M4     y = 183.084     r14 final
 ========  =====  =====  ==============  ==========
 
 2 PHY position and keep-out
@@ -101,7 +104,7 @@ The PHY's own serial wiring runs on M1 to M7 under its whole outline, and the
 tile's abstract obstructs those layers over it. Above M7 the PHY carries the
 tile's M9 straps, the lower M8 pair of section 3 and its own M8 pins.
 
-The routed DEF of the final layout (r09 final) holds no cell in the halo and
+The routed DEF of the final layout (r14 final) holds no cell in the halo and
 no wire or via on M1 to M7 over the PHY outline (``tests/check_keepout.py``).
 
 3 Supply
@@ -160,14 +163,14 @@ straps as in the abstract of run r06, step i.
 =====  ======================  ===========  ================  ==========
 Net    x (um)                  Width (um)   Top y (um)        Run
 =====  ======================  ===========  ================  ==========
-VDD    168.796 to 169.196      0.4          36.490            r09 final
-VSS    176.916 to 178.516      1.6          46.647            r09 final
-VDD    179.596 to 179.996      0.4          47.031            r09 final
-VDD    186.956 to 187.356      0.4          47.031            r09 final
-VSS    188.436 to 190.036      1.6          46.647            r09 final
-VSS    198.636 to 199.036      0.4          36.220            r09 final
-VDD    210.596 to 212.196      1.6          36.729            r09 final
-VSS    213.196 to 214.796      1.6          36.760            r09 final
+VDD    168.796 to 169.196      0.4          36.490            r14 final
+VSS    176.916 to 178.516      1.6          46.647            r14 final
+VDD    179.596 to 179.996      0.4          47.031            r14 final
+VDD    186.956 to 187.356      0.4          47.031            r14 final
+VSS    188.436 to 190.036      1.6          46.647            r14 final
+VSS    198.636 to 199.036      0.4          36.220            r14 final
+VDD    210.596 to 212.196      1.6          36.729            r14 final
+VSS    213.196 to 214.796      1.6          36.760            r14 final
 =====  ======================  ===========  ================  ==========
 
 The static drop at SS is limited to 2% of 0.63 V (12.6 mV) on each rail for
@@ -211,35 +214,35 @@ and the larger for the late path.
 ========  ======  ======  ======  ======  ==========
 Clock     Path    SS      TT      FF      Run
 ========  ======  ======  ======  ======  ==========
-``clk``   early   235.2   182.7   149.9   r09 final
-``clk``   late    370.1   287.9   246.3   r09 final
-``hclk``  early   97.8    74.2    60.4    r09 final
-``hclk``  late    116.7   83.9    67.8    r09 final
+``clk``   early   227.3   171.9   140.3   r14 final
+``clk``   late    341.5   257.9   213.5   r14 final
+``hclk``  early   99.2    75.3    61.3    r14 final
+``hclk``  late    117.3   84.6    68.4    r14 final
 ========  ======  ======  ======  ======  ==========
+
+Inside the tile the 43 SRAM clock pins hang on a branch of their own from
+the root of the ``clk`` tree, which places them 50 to 100 ps ahead of the
+registers that feed them ("Dawn-LEU tile: implementation plan", section
+6.1). The chip sees only the register insertion above.
 
 The PHY's arcs count from its clock pin and include its 60 ps internal
 insertion delay. Its clock pin is therefore balanced to the mean of its
-transmit and receive registers with no offset for that delay, within 30 ps.
-The chip has nothing to balance for the PHY, because the PHY is clocked from
-the tile's own tree. The clock figures of the final layout, from its clock
-report (``make clocks``), are listed below.
+transmit and receive registers with no offset for that delay, within 30 ps,
+and hangs on the tree branch of its transmit registers. The chip has
+nothing to balance for the PHY, because the PHY is clocked from the tile's
+own tree. The clock figures of the final layout, from its clock report
+(``make clocks``), are listed below.
 
 =====================================  ===============  ======================  ======================  ==========
 Figure                                 Target           SS                      FF                      Run
 =====================================  ===============  ======================  ======================  ==========
-PHY clock pin against its registers    within 30 ps     14.6 ps ahead (est.)    4.8 ps ahead (est.)     r09 final
-Register clock spread, ``clk``         at most 68 ps    49.2 ps                 36.6 ps                 r09 final
-SRAM clock lead, min / mean / max      50 to 100 ps     37.0 / 73.9 / 96.0      5.1 / 38.1 / 50.2 ps    r09 final
-                                                        ps, 1 of 43 pins
-                                                        outside
-Worst hold slack at SRAM inputs                         90.7 ps (est.)          26.9 ps (est.)          r09 final
+PHY clock pin against its registers    within 30 ps     6.3 ps ahead (est.)     3.6 ps ahead (est.)     r14 final
+Register clock spread, ``clk``         at most 68 ps    32.0 ps                 19.3 ps                 r14 final
+SRAM clock lead, min / mean / max      50 to 100 ps     62.0 / 71.9 / 84.1 ps   30.1 / 38.5 / 46.9 ps   r14 final
+Worst hold slack at SRAM inputs                         84.3 ps (est.)          26.7 ps (est.)          r14 final
 =====================================  ===============  ======================  ======================  ==========
 
-The SRAM clock lead is the one clock target still open. It is missed at the
-clock pin of lane 0's select SRAM alone, which leads its registers by
-37.0 ps at SS, and the miss is listed in ``signoff/pending``. The other 42
-pins lead by 51.4 to 96.0 ps. Hold at the SRAM inputs is met at both
-corners.
+Every clock target is met at all 43 SRAM clock pins.
 
 5 Timing views
 ==============
@@ -262,9 +265,9 @@ included.
 ===================  ==================  =====  ==============  ==========  ================  ==========
 View                 Corner              Mode   SRAM view       PHY view    Min. period (ps)  Run
 ===================  ==================  =====  ==============  ==========  ================  ==========
-``leu_tile_ss.lib``  SS, 0.63 V, 100 C   func   typical (est.)  SS          669.3 (est.)      r09 final
-``leu_tile_tt.lib``  TT, 0.70 V, 25 C    func   typical (est.)  TT (est.)   498.7 (est.)      r09 final
-``leu_tile_ff.lib``  FF, 0.77 V, 0 C     func   typical (est.)  FF (est.)   454.0 (est.)      r09 final
+``leu_tile_ss.lib``  SS, 0.63 V, 100 C   func   typical (est.)  SS          648.1 (est.)      r14 final
+``leu_tile_tt.lib``  TT, 0.70 V, 25 C    func   typical (est.)  TT (est.)   506.3 (est.)      r14 final
+``leu_tile_ff.lib``  FF, 0.77 V, 0 C     func   typical (est.)  FF (est.)   454.2 (est.)      r14 final
 none                 all                 shift
 ===================  ==================  =====  ==============  ==========  ================  ==========
 
@@ -295,7 +298,7 @@ Ports                              Clock    Max (ps)    Min (ps)
 The models were compared with the flat netlist and its SPEF on the port
 paths under these budgets (``make model-check``). On the final layout they
 give the same slack as the flat netlist on every input group, and up to
-13.3 ps less at SS and 8.5 ps less at FF on the outputs, so they err on the
+14.4 ps less at SS and 14.0 ps less at FF on the outputs, so they err on the
 safe side. The flat hold slacks of the inputs at FF are listed below. A chip
 path into these ports faster than the 0 ps minimum input delay takes its
 margin from them.
@@ -303,9 +306,9 @@ margin from them.
 ================  ===============  ==========
 Ports             Hold at FF (ps)  Run
 ================  ===============  ==========
-``ld_*`` in       +33.7            r09 final
-``sync_start``    +34.1            r09 final
-``reg_*`` in      +16.5            r09 final
+``ld_*`` in       +25.5            r14 final
+``sync_start``    +36.2            r14 final
+``reg_*`` in      +19.7            r14 final
 ================  ===============  ==========
 
 The tile's own paths to and from the PHY pins must fit in the 240 ps that
@@ -316,12 +319,12 @@ report (``make phy-report``), are listed below (ps).
 =====================================  ===============  ===============  ==========
 Figure                                 SS               FF               Run
 =====================================  ===============  ===============  ==========
-Transmit setup slack                   +10.7 (est.)     +121.7 (est.)    r09 final
-Transmit use of the 240 ps share       229.3 (est.)     118.3 (est.)     r09 final
-Transmit hold slack                    +75.2 (est.)     +21.8 (est.)     r09 final
-Receive setup slack                    +91.6 (est.)     +128.9 (est.)    r09 final
-Receive use of the 240 ps share        148.4 (est.)     111.1 (est.)     r09 final
-Receive hold slack                     +366.1 (est.)    +45.3 (est.)     r09 final
+Transmit setup slack                   +66.1 (est.)     +146.0 (est.)    r14 final
+Transmit use of the 240 ps share       173.9 (est.)     94.0 (est.)      r14 final
+Transmit hold slack                    +70.3 (est.)     +18.8 (est.)     r14 final
+Receive setup slack                    +103.1 (est.)    +134.8 (est.)    r14 final
+Receive use of the 240 ps share        136.9 (est.)     105.2 (est.)     r14 final
+Receive hold slack                     +379.9 (est.)    +48.3 (est.)     r14 final
 =====================================  ===============  ===============  ==========
 
 The worst slack of the final layout in each mode and corner, from the whole
@@ -356,9 +359,9 @@ shifted all 7,970 flops of that layout's chains.
 =========  ======================================  ========  ===========================  ==========
 Chains     Ports                                   Clock     Length                       Run
 =========  ======================================  ========  ===========================  ==========
-0 to 15    ``scan_in[15:0]``, ``scan_out[15:0]``   ``clk``   494 or 495 flops each        r09 final
-16         ``scan_in[16]``, ``scan_out[16]``       ``hclk``  54 flops                     r09 final
-All 17                                                       7,970 scan flops             r09 final
+0 to 15    ``scan_in[15:0]``, ``scan_out[15:0]``   ``clk``   494 or 495 flops each        r14 final
+16         ``scan_in[16]``, ``scan_out[16]``       ``hclk``  54 flops                     r14 final
+All 17                                                       7,970 scan flops             r14 final
 =========  ======================================  ========  ===========================  ==========
 
 The shift mode constraints of ``constraints/leu_tile.shift.sdc`` are given

@@ -329,9 +329,9 @@ The hold repair of the tree and ECO stages keeps 10 ps at every endpoint,
 the registers behind the input ports included. The ports count from the
 mean register arrival, which the fast corner alone gives a few ps later
 than a session with both corners loaded, so the repair sees the port paths
-with less slack than sign-off does. On the final layout the inputs keep
-33.7 ps (``ld_``) and 16.5 ps (``reg_``) of hold at FF in the flat timing of
-``make model-check`` (record r09).
+with less slack than sign-off does. On the layout of release 1.1 the inputs
+keep 25.5 ps (``ld_``) and 19.7 ps (``reg_``) of hold at FF in the flat
+timing of ``make model-check`` (views README, section 6.5).
 
 5.2 PHY share
 -------------
@@ -646,16 +646,16 @@ The grid joins its M6 straps only to M9 straps over the macro itself, and
 the rows around a macro hold its halo to 1.08 um. Banks 1 and 2 stand back
 to back and lack an M9 strap of one net each, so they keep the direct
 stacks, and the grid generator adds an M9 strap over each of them for the
-missing net. Bank 1 is the worst memory on VSS, at 10.4 mV (1.65%), and
-the worst VSS node of the tile is the sized clock tap of bank 2's write
-clock beside it, at 11.65 mV (1.85%). The PHY pins are the worst on VDD, at
+missing net. Bank 1 is the worst node on VSS, at 10.4 mV (1.65%). In
+release 1.0 a sized clock tap beside it was worse, at 11.65 mV (1.85%), and
+went with the taps (record r13). The PHY pins are the worst on VDD, at
 10.8 mV (1.71%), because 7.8 mV of that falls
 on the 0.77 um of the PHY's own M8 pin between its middle and the edge of
 its VDD strap. The lane SRAMs keep the direct stacks too. They draw 9 mA
 over 109 pins a net (0.083 mA a pin) and drop 3.41 mV, and M6 straps over
 them would take the only horizontal signal layer over the pods. The rails
-stay 0.29% (VDD) and 0.15% (VSS) under the 2% limit, which is the share
-left to the level above (record r11).
+stay 0.29% (VDD) and 0.35% (VSS) under the 2% limit, which is the share
+left to the level above (records r13 and r14).
 
 10 Layers
 =========

@@ -33,6 +33,9 @@ r09     92934af     routed       +10.7      0            +13.7                0 
 r10     92934af     PHY timing   +10.7                   +21.8                       tx at SS, hold at FF; keep-out clean
 r11     92934af     sign-off     +11.1      0            +13.0                0      SIGNOFF PASS; clean checkout
 r12     92934af     release      +11.1      0            +13.0                0      SIGNOFF PASS, --release
+r13     f58ed4b     routed       +31.9      0            +12.7                0      SRAM branch; lead 62.0-84.1 ps
+r13     f58ed4b     routed       +29.4      0            +12.2                0      density 0.65; lead 52.0-82.0 ps
+r13     f58ed4b     sign-off ir                                                          VSS 1.65%, VDD 1.71%
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
