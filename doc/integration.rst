@@ -12,7 +12,8 @@ and the x4 link PHY (``link_phy``, instance ``u_phy``), which joins it to the
 partner tile on the next chip. The main clock ``clk`` runs at 680 ps
 (1.47 GHz) at SS and the host clock ``hclk`` at 10 ns. The hand-off set is
 listed in "Dawn-LEU tile and link PHY views and models", section 6.1, and the
-tile is not signed off ("Dawn-LEU logic evaluation tile", section 2).
+status of release 1.1 is given in "Dawn-LEU logic evaluation tile", section
+2.
 
 Every figure read from a layout or a run stands in a table with a Run
 column, which names the run it was read from. "r14 final" is the layout of
@@ -182,18 +183,18 @@ below. They rest on fixed macro powers and are estimates (section 10).
 ===========================  ========================  ==========================  =====
 Figure                       Value                     Place                       Run
 ===========================  ========================  ==========================  =====
-Worst drop, VDD              1.71%, 10.78 mV (est.)    ``u_phy`` M8 pin            r11
-Worst drop, VSS              1.85%, 11.65 mV (est.)    Clock tap by bank 2         r11
-                                                       (193.86, 34.02)
-Drop at the PHY pins, VDD    1.71%, 10.78 mV (est.)    ``u_phy`` M8 pin            r11
-Drop at the PHY pins, VSS    0.56%, 3.54 mV (est.)     ``u_phy`` M8 pin            r11
-Power on the workload, SS    275.7 mW (est.)           Whole tile                  r11
+Worst drop, VDD              1.71%, 10.78 mV (est.)    ``u_phy`` M8 pin            r14
+Worst drop, VSS              1.65%, 10.40 mV (est.)    Bank 1 (179.79, 18.72)      r14
+Drop at the PHY pins, VDD    1.71%, 10.78 mV (est.)    ``u_phy`` M8 pin            r14
+Drop at the PHY pins, VSS    0.56%, 3.54 mV (est.)     ``u_phy`` M8 pin            r14
+Power on the workload, SS    275.7 mW (est.)           Whole tile                  r14
 ===========================  ========================  ==========================  =====
 
 Of the 2% on each rail, the tile takes the worst drop per rail of record
-r11: 1.71% of VDD and 1.85% of VSS. The chip must hold its own drop down to
-the M9 straps to the rest of the 2% on that rail (0.29% and 0.15%), or the
-tile's share must be agreed anew at the level above.
+r14: 1.71% of VDD (10.78 mV) and 1.65% of VSS (10.40 mV). The chip must
+hold its own drop down to the M9 straps to the rest of the 2% on that rail
+(0.29%, 1.8 mV, on VDD and 0.35%, 2.2 mV, on VSS), or the tile's share must
+be agreed anew at the level above.
 
 4 Clocks
 ========
@@ -333,12 +334,12 @@ sign-off run, is given below (ps).
 =======  =======  ================  ================  =====
 Mode     Corner   Setup             Hold              Run
 =======  =======  ================  ================  =====
-func     SS       +11.1             +35.3             r11
-func     TT       +116.8            +21.9             r11
-func     FF       +167.6            +13.0             r11
-shift    SS       +186.2            +35.3             r11
-shift    TT       +343.5            +21.9             r11
-shift    FF       +429.5            +13.0             r11
+func     SS       +31.9             +35.1             r14
+func     TT       +129.8            +23.2             r14
+func     FF       +182.1            +12.5             r14
+shift    SS       +149.6            +35.1             r14
+shift    TT       +317.3            +23.2             r14
+shift    FF       +413.5            +12.5             r14
 =======  =======  ================  ================  =====
 
 6 Scan chains

@@ -36,6 +36,7 @@ r12     92934af     release      +11.1      0            +13.0                0 
 r13     f58ed4b     routed       +31.9      0            +12.7                0      SRAM branch; lead 62.0-84.1 ps
 r13     f58ed4b     routed       +29.4      0            +12.2                0      density 0.65; lead 52.0-82.0 ps
 r13     f58ed4b     sign-off ir                                                          VSS 1.65%, VDD 1.71%
+r14     f4b4459     sign-off     +31.9      0            +12.5                0      SIGNOFF PASS; clean checkout
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
