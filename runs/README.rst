@@ -37,6 +37,7 @@ r13     f58ed4b     routed       +31.9      0            +12.7                0 
 r13     f58ed4b     routed       +29.4      0            +12.2                0      density 0.65; lead 52.0-82.0 ps
 r13     f58ed4b     sign-off ir                                                          VSS 1.65%, VDD 1.71%
 r14     f4b4459     sign-off     +31.9      0            +12.5                0      SIGNOFF PASS; clean checkout
+r15     f4b4459     release      +31.9      0            +12.5                0      SIGNOFF PASS, --release
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
