@@ -22,8 +22,8 @@ with the line below::
     SIGNOFF PASS leu_tile: 28 passed; not applicable: lock, frozen,
     antenna, levels, faults, record
 
-The clone stood in a folder with no ``../shared/lock`` beside it, so the
-lock check had nothing to compare and was not applicable. The release run
+The clone stood in a folder with no locked limits beside it, so the lock
+check had nothing to compare and was not applicable. The release run
 of record r15, made in a checkout of the same commit beside the lock, passed
 it. The record check is not applicable in a run with ``--record``, which
 rewrote ``runs/signoff.csv`` with this run's figures. The routed DEF of the
