@@ -52,14 +52,6 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 puts "routed: $routed_slew_misses slew and $routed_cap_misses capacitance violations"
 
 # --------------------------------------------------------------------------
-# Repair
-# --------------------------------------------------------------------------
-
-# The repair prices its own changes on global route wires, while every
-# untouched net keeps its extracted values.
-# Case analysis hides the slew of the scan enable and reset bypass nets,
-# which sign-off still judges, so they are repaired with it off.
-# --------------------------------------------------------------------------
 # SRAM clock branch on routed wires
 # --------------------------------------------------------------------------
 
@@ -155,6 +147,15 @@ for {set pass 1} {$pass <= $eco_branch_passes} {incr pass} {
     -droute_end_iter $route_iterations
   extract_both $build_dir/6_branch.spef
 }
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# The repair prices its own changes on global route wires, while every
+# untouched net keeps its extracted values.
+# Case analysis hides the slew of the scan enable and reset bypass nets,
+# which sign-off still judges, so they are repaired with it off.
 
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]

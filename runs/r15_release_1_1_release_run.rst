@@ -12,9 +12,11 @@ Run r15: release run of release 1.1
 A second checkout of commit ``f4b4459`` was made beside the lock folder,
 with ``build/`` pointing at the build folder that ``make signoff`` had just
 filled in record r14 and with the ``runs/signoff.csv`` that record r14 had
-written. The release bars were run in a folder of their own::
+written. The release bars were run in a folder of their own, an empty folder
+outside ``build/`` (``RELEASE_OUT`` below), because a run empties its
+folder::
 
-    signoff run signoff/leu_tile.toml --release -j 10 --out /var/cache/leu_rel11_release
+    signoff run signoff/leu_tile.toml --release -j 10 --out RELEASE_OUT
 
 The run took 82.8 minutes and ended with the line below::
 
