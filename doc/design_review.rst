@@ -149,3 +149,62 @@ C6    A main reset alone could make an already        High    The main acknowled
                                                               drops its internal request on the acknowledge
                                                               (spec 11).
 ====  ==============================================  ======  ==============================================  ============================
+
+4 Stop on error (release 1.2)
+=============================
+
+The change of release 1.2 (STEPS bit 8, spec 7.3) was reviewed before its
+patch was written, by a reader who got only the specification and the change
+as asked. The reader worked the cases below through the text edge by edge,
+and the specification was then fixed. The reader also found consistent: a
+sync that is not aligned followed by an aligned sync one edge later, window
+errors at both edges of an aligned sync, an error while armed (which cannot
+occur), a host stop and an error at one edge, a start or STEPS write at the
+edge of an error, a clear at the edge of an error, ``N`` = 1, ``N`` < 24 and
+``N`` = 256, a new start with the sticky bits still set, the state and
+CYCLES read back after an error stop, link clear, and IDENT (0x0210).
+``+test=error_stop`` is the run of the patched testbench that was added for
+this change (eco/stop_on_error.patch).
+
+====  ==============================================  ======  ==============================================  ============================
+ID    Failing case                                    Sev.    Specification now                               Covered by
+====  ==============================================  ======  ==============================================  ============================
+E1    A late word stops tile A at its next aligned    High    The error stop is local. The host stops the     ``+test=error_stop``
+      sync, while partner B, which sees no error,             partner on stop pending or an error bit, and    (window error as the
+      keeps running. The text claimed that linked             clears both links before the next start, as     cause, then link clear and
+      tiles still stop at the same boundary.                  after a reset of one tile (spec 7.3).           restart)
+E2    A sync at the edge at which the state becomes   High    A sync sampled at ``E`` is judged by the state  ``+test=error_stop`` (sync
+      draining could count as a sync error while              held between ``E`` and ``E + 1``, and syncs     held high through the
+      running and leave a stop pending into the next          may be high at any edges (spec 2, 7.2, 10).     stop, sync at the edge
+      run. A sync one edge after the sync that                                                                after the start)
+      begins a run was undefined.
+E3    A STEPS write at the edge that takes a pending  Med.    An access is made at one ``clk`` edge ``T``. A  ``+test=error_stop``
+      start, and a host stop at the edge at which             STEPS write and a start are judged by the       (accesses placed at ``A - 1``,
+      the state becomes draining, had no outcome.             state before ``T``, a stop by the state after   ``A`` and ``A + 1``)
+                                                              it, and a stop at the draining edge is ignored
+                                                              (spec 9.2).
+E4    With a sequencer that syncs only to stop, or a  Med.    Stated: the error stop waits for an aligned     ``+test=error_stop`` (stop
+      STEPS value unlike its count, an error stop is          sync and may never be taken, and only           never taken, ended by
+      never taken.                                            ``rst_n`` then ends the run (spec 7.3).         ``rst_n``)
+E5    STEPS read-back while not stopped was           Med.    STEPS reads return the value in use in every    ``+test=error_stop`` (STEPS
+      undefined, since bit 8 was said to be read and          state (spec 7.3).                               read in each state)
+      written only while stopped.
+E6    An access made in the main domain just before   Med.    It is acknowledged and not repeated, and its    ``+test=reset``,
+      ``rst_n`` takes effect, and an access during            effect on a register that the reset clears is   ``+test=crossing``,
+      both resets, had no outcome.                            lost. With both resets an access is made at     ``+test=error_stop`` (both
+                                                              most once (spec 11).                            resets)
+E7    The ordering table had no reset rows for a      Low     Rows for ``rst_n`` and ``hrst_n`` alone with    ``+test=error_stop`` (each
+      pending error stop.                                     the bit set (spec 10).                          reset with an access in
+                                                                                                              the first cycle after it)
+E8    Bits 10:9 of STEPS had no read value, so a      Low     Unlisted bits of a listed register read 0 and   ``+test=error_stop`` (0x7FF
+      write of 0x7FF had no expected read.                    ignore writes (spec 9.2).                       reads 0x1FF)
+E9    In the first layout of the patch the window     High    The error event is registered before it makes   Record r16 (ECO timing),
+      check's path into the stop pending register             a stop pending, as a stop command is. It is     ``+test=error_stop``
+      missed setup by 106.6 ps at SS, because it              pending from the edge of its error bit, and
+      ends late in the cycle (start: 9.9 ps slack).           stop pending reads 1 one edge later (spec
+                                                              7.3).
+====  ==============================================  ======  ==============================================  ============================
+
+E9 was found by the ECO's routed timing after the review, and not by the
+reader. It moved the read-back of stop pending by one edge and left every
+other outcome as reviewed.

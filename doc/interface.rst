@@ -36,7 +36,7 @@ Port               Dir    Width   Clock   Function
 ``ld_valid``       in     1       clk     Program load beat valid
 ``ld_data``        in     64      clk     Program load beat
 ``ld_ready``       out    1       clk     Program load beat accepted when high
-``sync_start``     in     1       clk     Chip step sync, one-cycle pulse
+``sync_start``     in     1       clk     Chip step sync, high at any edges
 ``trace_valid``    out    1       clk     Trace word valid
 ``trace_result``   out    LANES   clk     Lane results of one traced step
 ``reg_req``        in     1       hclk    Register request (four-phase)
@@ -300,10 +300,11 @@ pending bit reads 1. The state reads armed from the edge at which the start
 is taken, and ``ld_ready`` is low in the cycle before that edge. A start in
 any other state is ignored.
 
-``sync_start`` is sampled at every edge. When it is high at edge ``E`` and
-the state is armed after edge ``E``, step 0 is issued at edge ``E + 1``,
-the state becomes running and the receive index is cleared. A sync while
-stopped or draining is ignored.
+``sync_start`` is sampled at every edge, and may be high at any number of
+edges in a row. A sync sampled at edge ``E`` is judged by the state held
+between ``E`` and ``E + 1``. When that state is armed, step 0 is issued at
+edge ``E + 1``, the state becomes running and the receive index is cleared.
+A sync while stopped or draining is ignored.
 
 While running, a sync sampled at edge ``E`` is aligned when step ``N-1`` is
 issued at edge ``E``, that is when it marks the boundary between two design
@@ -323,6 +324,44 @@ The link clear command, taken only while stopped, clears the design-cycle
 parity, the receive parity and the receive index. Linked tiles must both be
 stopped before either is armed, and after a reset of one tile alone the host
 stops both and clears both links before the next start.
+
+7.3 Stop on error
+-----------------
+
+STEPS bit 8 is the stop-on-error bit (release 1.2). While it is 1, each
+error event while running also makes a stop pending, and that stop is taken
+exactly as a pending stop command is (section 7.2): at the next aligned sync,
+so that the tile stops on a design-cycle boundary. The error events are the
+ones that set the sync error bit (a sync that is not aligned) and the import
+window error bit (section 6.4). An event counts whether or not its bit
+already reads 1. The error bits themselves are set and cleared as before, and
+clearing them does not withdraw the stop.
+
+Edges are counted as in section 7.2. An error event at edge ``A`` is the edge
+at which it sets its bit. For a sync sampled at edge ``E`` that is not
+aligned, ``A = E + 1``, and for a received word written at edge ``X + 3``
+(section 6.2), ``A = X + 3``. The stop is pending from edge ``A``, as a
+stop command made at ``A`` would be (section 9.2). An aligned sync sampled at
+``A`` or later takes it, and until then the stop pending bit reads 1 from
+edge ``A + 1``. An aligned sync sampled at edge ``E`` therefore takes every
+stop that is pending before edge ``E + 1`` and none that becomes pending at
+``E + 1``.
+
+Bit 8 is written only while stopped, like bits 7:0, so a run keeps the value
+that it started with. STEPS reads return the value in use in every state.
+Release 1.1 reads 0 in bit 8 and ignores it on write.
+
+The error stop is local to the tile. An error seen by one tile is not an
+error at its partner, which keeps running and no longer receives words. The
+host must therefore stop the partner when it sees stop pending or an error
+bit, and then, as after a reset of one tile alone, clear both links before the
+next start. A stop caused by an error waits for an aligned sync like any
+other stop. With a chip sequencer that syncs only to stop, or with a STEPS
+value that differs from the sequencer's step count, it may never be taken,
+and only ``rst_n`` then ends the run.
+
+The cases in which an error event meets another request are listed in
+section 10.
 
 8 Trace
 =======
@@ -355,16 +394,18 @@ speed.
 9.2 Registers
 -------------
 
-The registers are listed below. Unlisted addresses read 0 and ignore writes. Write data bits 31 to 11 are reserved and ignored
-by every register.
+The registers are listed below. Unlisted addresses, and unlisted bits of
+listed registers, read 0 and ignore writes. Write data bits 31 to 11 are
+reserved and ignored by every register.
 
 =======  ==========  ======  =====================================================
 Addr     Name        Access  Fields
 =======  ==========  ======  =====================================================
 0        CONTROL     W       bit 0 start, bit 1 stop, bit 2 link clear;
                              reads 0
-1        STEPS       RW      bits 7:0 last step ``N-1``; reset value 255;
-                             a write while not stopped is ignored
+1        STEPS       RW      bits 7:0 last step ``N-1``, reset value 255;
+                             bit 8 stop on error, reset value 0 (section
+                             7.3); a write while not stopped is ignored
 2        STATUS      R/W1C   bits 1:0 state, bit 2 start pending, bit 3 stop
                              pending, bit 8 sync error, bit 9 import window
                              error, bit 10 load error; writing 1 to bits 10:8
@@ -372,11 +413,18 @@ Addr     Name        Access  Fields
 3        POSITION    R       bits 7:0 step counter, bit 8 design-cycle parity,
                              bits 21:16 receive index, bit 24 receive parity
 4        CYCLES      R       design cycles completed since the last start
-5        IDENT       R       bits 7:0 ``LANES``, bits 15:8 version 1
+5        IDENT       R       bits 7:0 ``LANES``, bits 15:8 version 2
+                             (version 1 in release 1.1)
 =======  ==========  ======  =====================================================
 
 The command bits of CONTROL act in the order start, stop, link clear when
-written together. Host accesses and load or run traffic never meet on a
+written together. An access is made in the main domain at one ``clk`` edge
+``T``. A STEPS write and a start command are judged by the state held before
+``T``, so a STEPS write at the edge that takes a pending start is applied to
+that run. A stop command is judged by the state held after ``T``. It is
+pending from ``T``, so an aligned sync sampled at ``T`` or later takes it,
+and the stop pending bit reads 1 from ``T + 1``. A stop made at the edge at
+which the state becomes draining is ignored. Host accesses and load or run traffic never meet on a
 resource, since register writes change only the sequencer's own registers.
 
 10 Ordering rules
@@ -400,6 +448,36 @@ Stop followed at once by a load         Load waits for stopped, after the
 Sync in each state                      Section 7.2
 Select value 320 to 511                 Operand reads 0
 Two command bits in one write           Start, then stop, then link clear
+Error event with stop on error at       A stop pending before edge ``E + 1``
+edge ``E + 1`` of an aligned sync       is taken and the state is draining;
+sampled at ``E``                        otherwise the error's stop is pending
+                                        from ``E + 1`` and taken at the next
+                                        aligned sync
+Error event at the sampling edge        The stop is pending from ``E`` and
+``E`` of an aligned sync                taken at ``E + 1``
+Error event while a stop is pending     No further effect, one stop is taken
+Error event and host stop at one edge   One stop, pending and taken as
+                                        either would be alone
+Error event and host start or STEPS     The start and the write are ignored,
+write at one edge                       as the state is running; the error's
+                                        stop is pending
+Error event at the edge at which the    The state is draining and stop
+state becomes draining                  pending reads 0; the error bit is set
+Error bit cleared at the edge of an     The bit reads 1 (setting wins, as in
+error event                             release 1.1); a stop made pending
+                                        earlier stays pending
+Error events while stopped, armed or    Cannot occur: both checks run only
+draining                                while running
+Sync at the edge at which the state     Ignored, as the state after it is
+becomes draining                        draining; stop pending reads 0
+Sync at edge ``E + 1`` after the sync   Not aligned for ``N > 1``: the sync
+at ``E`` that begins a run              error bit is set at ``E + 2``
+``rst_n`` with stop on error set and    STEPS reads 255 (bit 8 is 0), stop
+an error stop pending                   pending and the error bits read 0,
+                                        the state reads stopped
+``hrst_n`` alone with stop on error     STEPS, the error bits and a pending
+set                                     stop are kept; the stop is taken at
+                                        the next aligned sync
 ======================================  =======================================
 
 11 Resets
@@ -418,18 +496,25 @@ takes effect.
 Reset       Minimum length    Effect of this reset alone
 ==========  ================  ======================================================
 ``rst_n``   4 ``clk`` cycles  Sequencer stopped, pending commands, pipeline, trace,
-                              transmit and receive cleared; STEPS to 255; parities,
-                              index and sticky bits cleared; received words dropped.
-                              An acknowledged register access is not repeated, and
-                              one that waits is made after the reset ends.
+                              transmit and receive cleared; STEPS to 255 with stop
+                              on error 0; parities, index and sticky bits cleared;
+                              received words dropped.
+                              An access made in the main domain before the reset
+                              takes effect is acknowledged and not repeated, and
+                              its effect on a register that the reset clears is
+                              lost. One that waits is made after the reset ends.
 ``hrst_n``  4 ``hclk``        Host side cleared and ``reg_ack`` low. An access in
             cycles            progress is made in full in the main domain or not at
-                              all, and is not acknowledged.
+                              all, and is not acknowledged. The main domain's
+                              registers, STEPS with its stop-on-error bit
+                              included, are kept.
 ==========  ================  ======================================================
 
 Both clocks must run during a reset. Either reset may be applied alone or
 with the other, at any time, and transfers may begin in the first cycle after
-it ends.
+it ends. With both resets the effects of both apply. An access in progress
+is then made at most once and is not acknowledged, and a host that keeps
+``reg_req`` high through both makes a new access once they end.
 
 At power-up both resets are asserted, and ``rst_n`` must stay asserted until
 ``hrst_n`` has been asserted for at least 5 ``hclk`` cycles. The main domain
