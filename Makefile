@@ -261,21 +261,40 @@ scan-shift: $(PNR_DIR)/6_final.odb
 	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" tests/scan_shift.sh
 
 # ============================================================================
+# Stop-on-error ECO on the final database
+# ============================================================================
+
+include eco/eco.mk
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
 .PHONY: signoff
 
-# The whole sign-off run, then the project's own checks of what it does not
-# measure: floorplan, keep-out, pins and chains, SLVT share, the routed
-# layout against the pending list, the drop at the PHY supply pins from
-# sign-off's own node voltages, the PHY keep-out on the routed DEF and the
-# PHY's transmit and receive timing, the four-state reset, scan shift,
-# equivalence and the clock targets.
-# Every check runs, and the target fails if any of them failed.
-signoff: $(PNR_DIR)/6_final.gds views
+# Release 1.1's database and the ECO on it. The two sign-off runs go side by
+# side, each with --record, and write their logs to build/; the project's own
+# checks of what they do not measure follow for each database: floorplan,
+# keep-out, pins and chains, SLVT share, the routed layout against the pending
+# list, the drop at the PHY supply pins from sign-off's own node voltages, the
+# PHY keep-out on the routed DEF and the PHY's transmit and receive timing, the
+# four-state reset, scan shift, equivalence and the clock targets. Every check
+# runs, and the target fails if any of them failed.
+SIGNOFF_JOBS := 7
+
+signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views
 	status=0; \
-	signoff run signoff/leu_tile.toml -j 10 --record || status=1; \
+	signoff run signoff/leu_tile.toml -j $(SIGNOFF_JOBS) --record > build/signoff_leu_tile.log 2>&1 & \
+	start_run=$$!; \
+	sleep 60; \
+	signoff run signoff/leu_tile_eco1.toml -j $(SIGNOFF_JOBS) --record > build/signoff_leu_tile_eco1.log 2>&1 & \
+	eco_run=$$!; \
+	wait $$start_run || status=1; \
+	wait $$eco_run || status=1; \
+	cat build/signoff_leu_tile.log build/signoff_leu_tile_eco1.log; \
+	for name in leu_tile leu_tile_eco1; do \
+	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no figures of $$name"; status=1; }; \
+	done; \
 	python3 tests/check_floorplan.py --require-chains $(PNR_DIR)/2_place.def || status=1; \
 	python3 tests/check_vt.py $(PNR_DIR)/6_final.def || status=1; \
 	python3 tests/check_route.py $(PNR_DIR)/6_final_summary.txt || status=1; \
@@ -284,4 +303,5 @@ signoff: $(PNR_DIR)/6_final.gds views
 	$(MAKE) phy-report || status=1; \
 	$(MAKE) reset-x scan-shift equivalence || status=1; \
 	$(MAKE) clocks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
