@@ -46,7 +46,7 @@ pending_step() {
 signoff_step() {
     local out="$1"
     shift
-    signoff run signoff/leu_tile.toml --out "$out" -j "$jobs" "$@" | tee "$out.log"
+    signoff run "${config:-signoff/leu_tile.toml}" --out "$out" -j "$jobs" "$@" | tee "$out.log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log"
 }
@@ -56,6 +56,11 @@ mkdir -p build/ci
 # Function, with coverage from the RTL freeze on
 step "lock, design, bench, mutants, coverage" \
     signoff_step build/ci/function --only lock,design,bench,mutants,coverage
+
+# The stop-on-error ECO: its patched copy, and function on the patched RTL
+step "patched copy of the ECO" make eco-source
+config=signoff/leu_tile_eco1.toml step "ECO lock, design, bench, mutants" \
+    signoff_step build/ci/eco_function --only lock,design,bench,mutants
 
 # Views and resets
 step "PHY views"        python3 tests/check_phy_views.py views/
