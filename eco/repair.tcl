@@ -79,7 +79,7 @@ unset_dont_touch [get_nets [dict keys $free_nets]]
 puts "eco repair: [dict size $new_names] new cells and [dict size $free_nets] nets open to the repair"
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] 1
+  dict set cells_before [$inst getName] [$inst getLocation]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -95,6 +95,20 @@ repair_timing -setup -setup_margin $eco_repair_setup_margin -max_passes $setup_p
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 set_case_analysis 0 [get_ports scan_en]
+
+# The repair shifts a neighbour aside when it sizes a cell up, start cells
+# included. Each start cell goes back to its place, and the placement below
+# moves the new cell instead.
+set restored 0
+dict for {name location} $cells_before {
+  if {[dict exists $new_names $name] || [string match ${eco_prefix}_* $name]} continue
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $location} {
+    $inst setLocation {*}$location
+    incr restored
+  }
+}
+puts "eco repair: $restored start cells put back in place"
 
 # Buffers of the repair take the ECO's prefix, so they can be found by name.
 set buffers 0
