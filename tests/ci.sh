@@ -53,14 +53,16 @@ signoff_step() {
 
 mkdir -p build/ci
 
+# The stop-on-error ECO: its patched copy, and function on the patched RTL in
+# the background beside the flow, whose database it does not read
+step "patched copy of the ECO" make eco-source
+config=signoff/leu_tile_eco1.toml signoff_step build/ci/eco_function --only lock,design,bench,mutants \
+    > build/ci/eco_function.out 2>&1 &
+eco_function=$!
+
 # Function, with coverage from the RTL freeze on
 step "lock, design, bench, mutants, coverage" \
     signoff_step build/ci/function --only lock,design,bench,mutants,coverage
-
-# The stop-on-error ECO: its patched copy, and function on the patched RTL
-step "patched copy of the ECO" make eco-source
-config=signoff/leu_tile_eco1.toml step "ECO lock, design, bench, mutants" \
-    signoff_step build/ci/eco_function --only lock,design,bench,mutants
 
 # Views and resets
 step "PHY views"        python3 tests/check_phy_views.py views/
@@ -93,6 +95,17 @@ pending_step clocks "clock skew, SRAM lead and PHY clock pin" make clocks
 # Hand-off views against the committed ones
 step "hand-off views" make views
 step "committed views" signoff_step build/ci/rebuilt --only rebuilt
+
+echo "=== ECO lock, design, bench, mutants"
+if wait "$eco_function"; then
+    cat build/ci/eco_function.out
+    echo "=== ECO lock, design, bench, mutants: pass"
+    passed=$((passed + 1))
+else
+    cat build/ci/eco_function.out
+    echo "=== ECO lock, design, bench, mutants: FAIL"
+    failed=$((failed + 1))
+fi
 
 echo "$passed passed, $opened open, $failed failed"
 [ "$failed" -eq 0 ]
