@@ -13,7 +13,8 @@ partner tile on the next chip. The main clock ``clk`` runs at 680 ps
 (1.47 GHz) at SS and the host clock ``hclk`` at 10 ns. The hand-off set is
 listed in "Dawn-LEU tile and link PHY views and models", section 6.1, and the
 status of release 1.1 is given in "Dawn-LEU logic evaluation tile", section
-2.
+2. Release 1.2, an ECO of release 1.1, is described in section 11, and every
+other section holds for both releases.
 
 Every figure read from a layout or a run stands in a table with a Run
 column, which names the run it was read from. "r14 final" is the layout of
@@ -507,3 +508,47 @@ Bump positions of the PHY                       Not in any view (section 2)
 ==============================================  ============================================================
 
 Electromigration on the PHY's supply stripes was not checked.
+
+11 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with one functional change made as an ECO on its
+routed database. STEPS bit 8 stops the run on a sync or import window error,
+and IDENT reads version 2 ("Dawn-LEU tile: ports, registers, timing",
+sections 7.3, 9.2 and 10). Software that reads IDENT can tell the releases
+apart, and a write of bit 8 to a release 1.1 tile is ignored. The error stop
+is local to the tile, so the host must stop the partner tile and clear both
+links before the next start, as after a reset of one tile alone.
+
+The ECO keeps the outline, the pins and their order, the placement of every
+cell of release 1.1 and its clock tree, as sign-off's frozen check holds them
+(record r16). It adds 204 cells and two scan flops, which join chains 1 and 2
+(496 flops each, 7,972 in all), and removes 45 gates. The hand-off views of
+the ECO database are in ``views/eco1/``. The LEF has the size, pins and pin
+shapes of release 1.1, and differs from it only in the obstruction shapes
+(2,417 of about 75,800 rectangles), which follow the ECO's cells and rerouted
+wires.
+
+The timing models change as listed below (ps), read as in "Dawn-LEU tile and
+link PHY views and models", section 6.3. Every other arc of the models
+changed by at most 3.7 ps, and the clock insertion by at most 0.2 ps.
+
+=====================================  =====  ======  ======  ======
+Arc                                    Clock  SS      TT      FF
+=====================================  =====  ======  ======  ======
+``clk`` minimum period, release 1.1    clk    648.1   506.3   454.2
+``clk`` minimum period, release 1.2    clk    670.5   506.2   454.2
+``ld_ready`` clock to output, 1.1      clk    539.3   396.8   317.1
+``ld_ready`` clock to output, 1.2      clk    548.6   403.4   322.2
+``reg_rdata[7]`` clock to output, 1.1  hclk   484.2   324.4   235.9
+``reg_rdata[7]`` clock to output, 1.2  hclk   495.6   332.0   241.4
+``rst_n`` setup, 1.1                   clk    -129.1  -103.7  -89.5
+``rst_n`` setup, 1.2                   clk    -125.8  -101.6  -87.8
+=====================================  =====  ======  ======  ======
+
+The minimum period at SS follows the ECO's new logic, whose path into the
+added error event register is now the tile's worst ``clk`` path. ``ld_ready`` and the ``reg_`` outputs are
+slower because the nets that drive them were rerouted when the ECO joined
+them, and every ``reg_rdata`` bit moved by up to the figure above. The
+chip's budgets for these ports are still met inside the tile, with 79.8 ps
+left at ``ld_ready`` at SS (record r16).

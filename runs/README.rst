@@ -38,6 +38,10 @@ r13     f58ed4b     routed       +29.4      0            +12.2                0 
 r13     f58ed4b     sign-off ir                                                          VSS 1.65%, VDD 1.71%
 r14     f4b4459     sign-off     +31.9      0            +12.5                0      SIGNOFF PASS; clean checkout
 r15     f4b4459     release      +31.9      0            +12.5                0      SIGNOFF PASS, --release
+r16     (trial)     ECO routed   -106.6     -0.107       +12.7                0      error event unregistered
+r16     121d63a     sign-off                                                          ECO: frozen placement, 1 cell
+r16     d492fea     sign-off     +31.9      0            +12.5                0      SIGNOFF PASS, release 1.1 rebuilt
+r16     d492fea     sign-off     +19.1      0            +12.5                0      ECO SIGNOFF PASS; 204 added, 45 removed
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
