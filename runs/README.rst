@@ -42,6 +42,8 @@ r16     (trial)     ECO routed   -106.6     -0.107       +12.7                0 
 r16     121d63a     sign-off                                                          ECO: frozen placement, 1 cell
 r16     d492fea     sign-off     +31.9      0            +12.5                0      SIGNOFF PASS, release 1.1 rebuilt
 r16     d492fea     sign-off     +19.1      0            +12.5                0      ECO SIGNOFF PASS; 204 added, 45 removed
+r17     d492fea     release      +31.9      0            +12.5                0      SIGNOFF PASS, --release
+r17     d492fea     release      +19.1      0            +12.5                0      ECO SIGNOFF PASS, --release
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes

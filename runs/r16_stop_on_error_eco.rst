@@ -189,8 +189,7 @@ Clocks: register skew at SS        32.0 ps                      32.0 ps
 6 Not checked
 =============
 
-The release runs of both configurations had not ended when this was
-written. CI was not run
+The release runs of both configurations are in record r17. CI was not run
 on this commit before it landed. The ECO's equivalence check of the own
 scripts was not given a bad case of its own, beyond the bad cases of release
 1.1 that ``make ci`` runs. The testbench's new runs were written from the
