@@ -126,7 +126,7 @@ $(ECO_VIEWS)/leu_tile.gds: $(ECO_PNR)/6_final.gds
 # Own checks on the ECO database
 # ============================================================================
 
-.PHONY: eco-reset-x eco-scan-shift eco-equivalence eco-phy-report eco-clocks
+.PHONY: eco-reset-x eco-scan-shift eco-equivalence eco-equivalence-lane-bad eco-phy-report eco-clocks
 
 ECO_LAYOUT_ENV := LEU_BUILD=$(ECO_PNR) LEU_NETLIST=$(ECO_SYNTH)/leu_tile.v LEU_SDC=$(FUNC_SDC)
 
@@ -140,6 +140,16 @@ eco-scan-shift: $(ECO_PNR)/6_final.odb
 # The ECO netlist against the patched RTL, with the patched synthesis's hints
 eco-equivalence: $(ECO_PNR)/6_final.odb $(ECO_SYNTH)/leu_tile.v
 	$(LEC_RUN) $(ECO_SRC)/leu_tile.f $(ECO_SYNTH) $(PHY_SS) $(ECO_PNR)/6_final.v $(LEC_DIR)/eco_final
+
+# The lane bad case on the patched synthesis's netlist, against the patched
+# RTL. It must be disproved (exit 1), not left without an answer.
+ECO_LANE_DIR := $(LEC_DIR)/eco_lane_bad
+
+eco-equivalence-lane-bad: $(ECO_SYNTH)/leu_tile.v
+	mkdir -p $(ECO_LANE_DIR)
+	python3 tests/cases/lec_lane_bad/invert_term.py $(ECO_SYNTH)/leu_tile.v $(ECO_LANE_DIR)/inverted.v
+	$(LEC_RUN) $(ECO_SRC)/leu_tile.f $(ECO_SYNTH) $(PHY_SS) $(ECO_LANE_DIR)/inverted.v $(ECO_LANE_DIR)/run; \
+	status=$$?; [ $$status -eq 1 ] || { echo "eco-equivalence-lane-bad: exit $$status, no difference found"; exit 1; }
 
 eco-phy-report: $(ECO_PNR)/6_final.odb
 	@mkdir -p $(ECO_DIR)/phy
