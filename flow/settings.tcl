@@ -243,3 +243,14 @@ set rcx_rules          $platform_dir/rcx_patterns.rules
 set scan_clk_chains    16
 set scan_columns       4
 set scan_stripe_height 10.0
+
+# --------------------------------------------------------------------------
+# Speed grade
+# --------------------------------------------------------------------------
+
+# A speed grade's settings file is read last and changes only what the grade
+# needs. Without one, the settings above stand as they are.
+set grade_settings [env_or LEU_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source [file normalize $grade_settings]
+}
