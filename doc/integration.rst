@@ -385,10 +385,12 @@ Driver and load                  ``BUFx2_ASAP7_75t_R``, 4 fF
 7 Resets and start-up
 =====================
 
-Each reset passes through a synchronizer of its own clock. A change of
-``rst_n`` sampled at edge ``a`` of ``clk`` takes effect at edge ``a + 2``,
-for assertion and release alike, and ``hrst_n`` acts the same way on
-``hclk``. Either reset may be applied alone at any time after start-up, and
+Each reset passes through a synchronizer of its own clock. For ``rst_n``
+first sampled low at edge ``a`` of ``clk``, the port handshakes are low after
+edge ``a + 2`` and the control registers are reset at edge ``a + 3``. On
+release at edge ``b``, ``ld_ready`` is high after edge ``b + 2`` and
+``sync_start`` and received words are taken from edge ``b + 3``. ``hrst_n``
+acts the same way on ``hclk``. Either reset may be applied alone at any time after start-up, and
 transfers may begin in the first cycle after it ends ("Dawn-LEU tile: ports,
 registers, timing", section 11).
 

@@ -484,13 +484,29 @@ set                                     stop are kept; the stop is taken at
 =========
 
 Each reset is sampled by its own synchronizer, so the logic behind it enters
-and leaves reset at an edge of its clock. A change of ``rst_n`` that is sampled at
-edge ``a`` of ``clk`` takes effect at edge ``a + 2``, for assertion and release
-alike, and ``hrst_n`` acts the same way on ``hclk``. Control registers are reset, and
-SRAM contents are kept. No port accepts a transfer while the logic behind it
-is in reset: ``ld_ready``, ``trace_valid``, ``tx_valid`` and ``reg_ack`` are
-low, and no SRAM is written, from the edge at which the synchronized reset
-takes effect.
+and leaves reset at an edge of its clock. Control registers are reset, and
+SRAM contents are kept. The port handshakes act one edge ahead of the control
+registers, so that no port accepts a transfer while the logic behind it is
+in reset. For ``rst_n`` first sampled low at edge ``a`` of ``clk`` and first
+sampled high again at edge ``b``, the edges are listed below. ``hrst_n`` acts
+the same way on ``hclk``, with ``reg_ack`` as its port and the host side's
+registers as its control registers.
+
+===========================================  ===========================  ===========================================
+Event                                        Assertion                    Release
+===========================================  ===========================  ===========================================
+``ld_ready``, ``trace_valid``, ``tx_valid``  low after edge ``a + 2``     ``ld_ready`` high after edge ``b + 2``
+Control registers                            reset at edge ``a + 3``      act from edge ``b + 3``
+Last SRAM write (write-back, load)           at edge ``a + 2``
+Register access in the main domain           last made at edge ``a + 2``  next made at edge ``b + 3`` at the earliest
+``sync_start`` and received words                                         taken from edge ``b + 3``
+===========================================  ===========================  ===========================================
+
+A load beat accepted at edge ``a + 1`` or ``a + 2`` is dropped, as the load
+unit is reset before it writes the beat. A step whose write-back falls at
+edge ``a + 2`` is written, and later ones are not. A received word captured
+before edge ``b + 3`` is dropped. A register access made at edge ``a + 2`` is
+acknowledged, and its effect on a register that the reset clears is lost.
 
 ==========  ================  ======================================================
 Reset       Minimum length    Effect of this reset alone
