@@ -35,7 +35,7 @@ def main(argv):
         slack = float(fields[0])
         if slack < limit:
             classes[(fold(fields[1]), fold(fields[2]))].append(slack)
-    print(f"{'count':>6} {'worst':>8} {'total':>9}  class (below {limit:g} ps)")
+    print(f"{'count':>6} {'worst':>8} {'sum':>9}  class (below {limit:g} ps)")
     for (start, end), slacks in sorted(classes.items(), key=lambda item: min(item[1])):
         print(f"{len(slacks):6d} {min(slacks):8.1f} {sum(slacks):9.1f}  {start} -> {end}")
 

@@ -2,12 +2,14 @@
 # ============================================================================
 # check_clock.py : clock skew, PHY balance and SRAM lead
 # ============================================================================
-"""Usage: check_clock.py [DIR]
+"""Usage: check_clock.py [--skew-max PS] [DIR]
 
 Reads clocks_slow.txt and clocks_fast.txt from DIR (build/clocks by default),
 as written by flow/clock_report.tcl, prints the figures and fails unless
-every judged target holds. tests/cases/clock_bad/ holds a pair whose PHY
-clock pin is 45 ps off its registers at both corners, which must fail.
+every judged target holds. The register skew target is 10% of the period,
+68 ps at 680 ps unless --skew-max gives another. tests/cases/clock_bad/
+holds a pair whose PHY clock pin is 45 ps off its registers at both
+corners, which must fail.
 """
 import math
 import os
@@ -135,6 +137,10 @@ def natural(name):
 
 
 def main(argv):
+    global SKEW_MAX
+    if len(argv) >= 2 and argv[0] == "--skew-max":
+        SKEW_MAX = float(argv[1])
+        argv = argv[2:]
     if argv and argv[0].startswith("-"):
         print(__doc__)
         return 2
@@ -166,9 +172,9 @@ def main(argv):
         spread = figure("slow", key)
         verdict = "-" if spread is None else ("pass" if spread <= SKEW_MAX else "FAIL")
         if verdict == "FAIL":
-            failures.append(f"{clock} register skew at SS {spread:.1f} ps > {SKEW_MAX:.0f}")
+            failures.append(f"{clock} register skew at SS {spread:.1f} ps > {SKEW_MAX:g}")
         rows.append((f"{clock} register skew", figure("slow", key), figure("fast", key),
-                     f"<= {SKEW_MAX:.0f} at SS", verdict))
+                     f"<= {SKEW_MAX:g} at SS", verdict))
 
     # PHY balance
     verdicts = []

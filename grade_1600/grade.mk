@@ -1,0 +1,201 @@
+# ============================================================================
+# grade.mk : build of the 1600 MHz grade
+# ============================================================================
+
+# The grade is release 1.2's RTL (the patched copy of the ECO) laid out anew
+# with the flow's scripts, the grade's constraints and its settings file.
+GRADE_DIR       := build/grade_1600
+GRADE_SYNTH     := $(GRADE_DIR)/synth
+GRADE_PNR       := $(GRADE_DIR)/pnr
+GRADE_SDC       := constraints/leu_tile_1600.func.sdc
+GRADE_SHIFT_SDC := constraints/leu_tile_1600.shift.sdc
+GRADE_SETTINGS  := grade_1600/settings.tcl
+GRADE_PERIOD_NS := 0.625
+GRADE_TCL       := flow/settings.tcl $(GRADE_SETTINGS)
+GRADE_ENV       := LEU_BUILD=$(GRADE_PNR) LEU_NETLIST=$(GRADE_SYNTH)/leu_tile.v LEU_SDC=$(GRADE_SDC) \
+                   LEU_SETTINGS=$(GRADE_SETTINGS)
+
+.PHONY: grade-synth grade-floorplan grade-place grade-groute grade-cts grade-route grade-eco grade-gds
+
+# ============================================================================
+# Design description and synthesis
+# ============================================================================
+
+$(GRADE_DIR)/design.json: $(ECO_SRC)/patched.md5 grade_1600/design_json.py
+	@mkdir -p $(@D)
+	python3 grade_1600/design_json.py $(ECO_DIR)/design.json $(GRADE_PERIOD_NS) $(GRADE_SDC) > $@
+
+grade-synth: $(GRADE_SYNTH)/leu_tile.v
+
+$(GRADE_SYNTH)/inputs.md5: $(ECO_SRC)/rtl.md5 $(GRADE_SDC) $(PHY_SS) tools/synth.tcl tools/tools.mk
+	$(stamp)
+
+$(GRADE_SYNTH)/leu_tile.v: $(GRADE_SYNTH)/inputs.md5
+	$(SYNTH) $(GRADE_SYNTH) $(ECO_SRC)/leu_tile.f $(GRADE_SDC) $(PHY_SS) 2>&1 | tee $(GRADE_SYNTH)/synth.log
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+grade-floorplan: $(GRADE_PNR)/1_floorplan.odb
+
+$(GRADE_PNR)/floorplan.md5: $(GRADE_SYNTH)/leu_tile.v $(GRADE_SDC) $(PHY_LEF) $(PHY_SS) $(FLOORPLAN_TCL) $(GRADE_SETTINGS)
+	$(stamp)
+
+$(GRADE_PNR)/1_floorplan.odb: $(GRADE_PNR)/floorplan.md5
+	$(GRADE_ENV) $(PNR) -log $(GRADE_PNR)/1_floorplan.log flow/floorplan.tcl
+
+grade-place: $(GRADE_PNR)/2_place.odb
+
+$(GRADE_PNR)/place.md5: $(GRADE_PNR)/1_floorplan.odb $(GRADE_SDC) $(GRADE_TCL) flow/place.tcl flow/scan_stitch.tcl
+	$(stamp)
+
+$(GRADE_PNR)/2_place.odb: $(GRADE_PNR)/place.md5
+	$(GRADE_ENV) $(PNR) -log $(GRADE_PNR)/2_place.log flow/place.tcl
+
+grade-groute: $(GRADE_PNR)/3_groute.odb
+
+$(GRADE_PNR)/groute.md5: $(GRADE_PNR)/2_place.odb $(GRADE_TCL) flow/groute.tcl
+	$(stamp)
+
+$(GRADE_PNR)/3_groute.odb: $(GRADE_PNR)/groute.md5
+	$(GRADE_ENV) $(PNR) -log $(GRADE_PNR)/3_groute.log flow/groute.tcl
+
+grade-cts: $(GRADE_PNR)/4_cts.odb
+
+$(GRADE_PNR)/cts.md5: $(GRADE_PNR)/3_groute.odb $(GRADE_SDC) $(GRADE_TCL) flow/cts.tcl flow/clock_taps.tcl flow/sram_clock.tcl
+	$(stamp)
+
+$(GRADE_PNR)/4_cts.odb: $(GRADE_PNR)/cts.md5
+	$(GRADE_ENV) $(PNR) -log $(GRADE_PNR)/4_cts.log flow/cts.tcl
+
+grade-route: $(GRADE_PNR)/5_route.odb
+
+$(GRADE_PNR)/route.md5: $(GRADE_PNR)/4_cts.odb $(GRADE_SDC) $(GRADE_TCL) flow/route.tcl
+	$(stamp)
+
+$(GRADE_PNR)/5_route.odb: $(GRADE_PNR)/route.md5
+	LEU_ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) $(GRADE_ENV) $(PNR) -log $(GRADE_PNR)/5_route.log flow/route.tcl
+
+grade-eco: $(GRADE_PNR)/6_final.odb
+
+$(GRADE_PNR)/eco.md5: $(GRADE_PNR)/5_route.odb $(GRADE_SDC) $(GRADE_TCL) flow/eco.tcl flow/clock_taps.tcl flow/sram_clock.tcl
+	$(stamp)
+
+$(GRADE_PNR)/6_final.odb: $(GRADE_PNR)/eco.md5
+	$(GRADE_ENV) $(PNR) -log $(GRADE_PNR)/6_eco.log flow/eco.tcl
+
+grade-gds: $(GRADE_PNR)/6_final.gds
+
+$(GRADE_PNR)/6_final.gds: $(GRADE_PNR)/6_final.odb flow/gds.py
+	LEU_BUILD=$(GRADE_PNR) $(PYTHON_EXE) flow/gds.py --build $(GRADE_PNR)
+
+# ============================================================================
+# Timing at 625 ps
+# ============================================================================
+
+# Setup at SS and hold at FF of one stage's database (GRADE_STAGE=2_place and
+# so on), with its SPEF where the stage wrote one, and the endpoints within
+# GRADE_SLACK_LIMIT ps grouped by class of path. grade-start-timing times
+# release 1.2's final database with the grade's constraints.
+.PHONY: grade-timing grade-start-timing
+
+GRADE_STAGE       ?= 6_final
+GRADE_SLACK_LIMIT ?= 0
+
+define grade_timing
+	@mkdir -p $(2)
+	for corner in slow fast; do \
+	  LEU_CORNER=$$corner LEU_STAGE=$(GRADE_STAGE) LEU_SLACK_LIMIT=$(GRADE_SLACK_LIMIT) LEU_BUILD=$(1) \
+	    LEU_TIMING_DIR=$(2) LEU_SDC=$(GRADE_SDC) LEU_SETTINGS=$(GRADE_SETTINGS) \
+	    $(PNR) -log $(2)/$(GRADE_STAGE)_$$corner.log flow/timing_report.tcl || exit 1; \
+	  python3 flow/path_classes.py $(2)/$(GRADE_STAGE)_$${corner}_endpoints.tsv $(GRADE_SLACK_LIMIT) || exit 1; \
+	done
+endef
+
+grade-timing: $(GRADE_PNR)/$(GRADE_STAGE).odb
+	$(call grade_timing,$(GRADE_PNR),$(GRADE_DIR)/timing)
+
+grade-start-timing: $(ECO_PNR)/6_final.odb
+	$(call grade_timing,$(ECO_PNR),$(GRADE_DIR)/start)
+
+# ============================================================================
+# Hand-off views of the grade
+# ============================================================================
+
+.PHONY: grade-views
+
+GRADE_VIEWS     := $(GRADE_DIR)/views
+GRADE_VIEWS_SDC := $(GRADE_VIEWS)/leu_tile.views.sdc
+GRADE_VIEWS_ENV := LEU_BUILD=$(GRADE_PNR) LEU_VIEWS=$(GRADE_VIEWS) LEU_SETTINGS=$(GRADE_SETTINGS)
+
+grade-views: $(addprefix $(GRADE_VIEWS)/leu_tile,.lef .v .sdc .spef .gds _ss.lib _tt.lib _ff.lib)
+
+# The timing models are written without the driving cell, which they would
+# otherwise count into every arc.
+$(GRADE_VIEWS_SDC): $(GRADE_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+# One session a corner, with only that corner's libraries loaded
+$(GRADE_VIEWS)/leu_tile_%.lib: $(GRADE_PNR)/6_final.odb $(GRADE_VIEWS_SDC) views/link_phy_%.lib $(VIEWS_TCL)
+	LEU_VIEW=$* LEU_SDC=$(GRADE_VIEWS_SDC) $(GRADE_VIEWS_ENV) $(PNR) -log $(GRADE_VIEWS)/$*.log flow/views.tcl
+
+$(GRADE_VIEWS)/leu_tile.lef $(GRADE_VIEWS)/leu_tile.v $(GRADE_VIEWS)/leu_tile.sdc &: $(GRADE_PNR)/6_final.odb $(GRADE_SDC) $(PHY_LEF) $(VIEWS_TCL)
+	@mkdir -p $(GRADE_VIEWS)
+	LEU_VIEW=abstract LEU_SDC=$(GRADE_SDC) $(GRADE_VIEWS_ENV) $(PNR) -log $(GRADE_VIEWS)/abstract.log flow/views.tcl
+
+$(GRADE_VIEWS)/leu_tile.spef: $(GRADE_PNR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(GRADE_PNR)/6_final.spef $@
+
+$(GRADE_VIEWS)/leu_tile.gds: $(GRADE_PNR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ============================================================================
+# Own checks on the grade's database
+# ============================================================================
+
+.PHONY: grade-reset-x grade-scan-shift grade-equivalence grade-phy-report grade-clocks grade-own-checks
+
+grade-reset-x: $(ECO_SRC)/patched.md5
+	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" RESET_X_RTL=$(ECO_SRC)/rtl RESET_X_BUILD=$(GRADE_DIR)/reset_x tests/reset_x.sh
+
+grade-scan-shift: $(GRADE_PNR)/6_final.odb
+	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SCAN_NETLIST=$(GRADE_PNR)/6_final.v SCAN_CHAINS=$(GRADE_PNR)/scan_chains.txt \
+	  SCAN_BUILD=$(GRADE_DIR)/scan tests/scan_shift.sh
+
+# The grade's netlist against release 1.2's RTL, with its own synthesis's hints
+grade-equivalence: $(GRADE_PNR)/6_final.odb $(GRADE_SYNTH)/leu_tile.v
+	$(LEC_RUN) $(ECO_SRC)/leu_tile.f $(GRADE_SYNTH) $(PHY_SS) $(GRADE_PNR)/6_final.v $(LEC_DIR)/grade_final
+
+grade-phy-report: $(GRADE_PNR)/6_final.odb
+	@mkdir -p $(GRADE_DIR)/phy
+	status=0; \
+	for corner in slow fast; do \
+	  LEU_CORNER=$$corner LEU_PHY_DIR=$(GRADE_DIR)/phy $(GRADE_ENV) $(PNR) -log $(GRADE_DIR)/phy/phy_report_$$corner.log \
+	    flow/phy_report.tcl || status=1; \
+	  [ ! -f $(GRADE_DIR)/phy/phy_$$corner.txt ] || { echo; cat $(GRADE_DIR)/phy/phy_$$corner.txt; }; \
+	done; \
+	exit $$status
+
+# Register skew is held to 10% of the grade's period.
+grade-clocks: $(GRADE_PNR)/6_final.odb
+	@mkdir -p $(GRADE_DIR)/clocks
+	LEU_CORNER=slow LEU_CLOCK_DIR=$(GRADE_DIR)/clocks $(GRADE_ENV) $(PNR) -log $(GRADE_DIR)/clocks/clock_report_slow.log flow/clock_report.tcl
+	LEU_CORNER=fast LEU_CLOCK_DIR=$(GRADE_DIR)/clocks $(GRADE_ENV) $(PNR) -log $(GRADE_DIR)/clocks/clock_report_fast.log flow/clock_report.tcl
+	python3 tests/check_clock.py --skew-max 62.5 $(GRADE_DIR)/clocks
+
+# Every own check of the grade, each run even when one before it failed
+grade-own-checks: $(GRADE_PNR)/6_final.gds
+	status=0; \
+	python3 tests/check_floorplan.py --require-chains $(GRADE_PNR)/2_place.def || status=1; \
+	python3 tests/check_vt.py $(GRADE_PNR)/6_final.def || status=1; \
+	python3 tests/check_route.py $(GRADE_PNR)/6_final_summary.txt || status=1; \
+	python3 tests/phy_drop.py build/signoff/leu_tile_1600/ir || status=1; \
+	python3 tests/check_keepout.py $(GRADE_PNR)/6_final.def || status=1; \
+	$(MAKE) grade-phy-report || status=1; \
+	$(MAKE) grade-reset-x grade-scan-shift grade-equivalence || status=1; \
+	$(MAKE) grade-clocks || status=1; \
+	exit $$status
