@@ -737,3 +737,188 @@ floor of 90%, and CI runs the coverage check from freeze on. The outline of
 368.064 x 298.350 um is fixed with it. Any later RTL change needs a reason
 from a report, a review finding or a failing test, and is recorded in
 ``runs/``.
+
+13 1600 MHz grade
+=================
+
+The 1600 MHz grade is the same tile with ``clk`` at 625 ps at SS. It has the
+function of release 1.2 (register map version 2), and the outline, pins and
+PHY place of release 1.1. Its targets are those of the specification in
+``signoff/leu_tile_1600.limits.toml``. The layout is built anew from release
+1.2's RTL (the frozen RTL with ``eco/stop_on_error.patch`` applied) with the
+flow's scripts, the grade's constraints
+(``constraints/leu_tile_1600.func.sdc`` and ``.shift.sdc``) and the grade's
+settings file ``grade_1600/settings.tcl``, in ``build/grade_1600``. The
+targets that change with the period are listed below.
+
+=====================================  ==================  ==================
+Target                                 680 ps              625 ps
+=====================================  ==================  ==================
+``clk`` period at SS                   680 ps              625 ps
+Tile share of a PHY path               240 ps              185 ps
+``ld_`` outside (45.6%)                310 ps              285 ps
+``sync_start`` outside (50.0%)         340 ps              312.5 ps
+``trace_`` outside (39.8%)             270 ps              249 ps
+Register skew (10% of the period)      68 ps               62.5 ps
+Crossings of the register port         680 ps max          625 ps max
+PHY supply current                     45 mA               48.96 mA
+Lane SRAM current                      2.5 mA              2.72 mA
+=====================================  ==================  ==================
+
+The 39.8% of 625 ps is 248.75 ps, and the constraint rounds it up to 249 ps.
+``hclk``, scan shift, the 4 ns register port, hold at FF with 8 ps
+uncertainty, the 28% SLVT ceiling, the 2% drop and throughput are as for
+release 1.1.
+
+13.1 Starting point
+-------------------
+
+Release 1.2's routed database was timed with the grade's function
+constraints and its own extracted parasitics (``make grade-start-timing``,
+``flow/timing_report.tcl``, one corner a session). Setup at SS misses by
+45.5 ps, with a total of -1,445.8 ps over 179 endpoints. Hold at FF holds at
+every endpoint, the worst being +12.7 ps (a scan shift path in the net
+memory). The failing endpoints fall into the classes listed below, each with
+its worst path, the delay from the launching clock pin to the endpoint and
+the threshold voltages of the cells on that path.
+
+=================================  =====  =======  ======  ==============  ===============================================
+Class                              Ends   Worst    Delay   RVT/LVT/SLVT    Worst path
+=================================  =====  =======  ======  ==============  ===============================================
+Error event of the sequencer       2      -45.5    599.2   1/5/12          ``steps_last[1]`` to ``error_q``
+Sequencer counters and state       12     -35.1    576.0   8/0/0           ``valid_q[5]`` to ``stopped_n_q``
+Main reset fan-out                 11     -24.1    575.1   7/1/2           ``stage3_q`` to ``receive_index[5]``
+Crossbar slot multiplexers         52     -23.1    569.5   10/0/0          ``relay_q[237]`` to ``g_slot[12].operand_q``
+Write-back into the banks (est.)   90     -15.9    465.6   4/2/1           ``high_q[86]`` to bank 3 ``wdata_in[41]``
+Load inputs                        9      -5.8     587.1   4/1/0           ``ld_data[1]`` to ``load_error_q``
+Operand to lane result             2      -3.5     550.2   7/2/0           ``g_slot[18].operand_q`` to ``result``
+=================================  =====  =======  ======  ==============  ===============================================
+
+The load input's delay counts from the port, after its 285 ps outside
+share. The PHY paths hold: transmit uses 173.9 ps of its 185 ps share at SS
+(+11.1 ps), receive uses 136.7 ps (+48.3 ps), and hold at FF is +18.8 ps
+(transmit) and +48.3 ps (receive).
+
+13.2 Where the 55 ps come from
+------------------------------
+
+Every class above was timed and repaired for 680 ps, so each stopped at the
+first configuration that met that period. The grade synthesizes release
+1.2's RTL for 625 ps and places, sizes and repairs it for 625 ps from the
+floorplan on. The classes take their time from the sources below.
+
+* Error event and sequencer state. The paths are 8 to 18 cells deep and must
+  lose 46 ps, 8% of their delay. The ECO copied the error event's cones from
+  a synthesis at 680 ps into a placement whose other cells were locked. In
+  the grade the sequencer is synthesized whole at 625 ps and placed freely,
+  and the repair can raise the threshold of the RVT cells that remain.
+* Main reset fan-out. The synchronizer's third stage drives every control
+  register of the main domain through a buffer tree built for 680 ps. Rebuilt
+  for 625 ps, the tree needs 24 ps less, about one buffer level.
+* Crossbar slot multiplexers. The worst slot path is ten RVT cells, a
+  scan flop, a buffer and eight levels of AND-OR of about 50 ps each. At SS
+  an LVT cell is about 23% faster than its RVT twin and an SLVT cell about
+  37% (AO22x1, AND4x1, OA332x1 and BUFx2 at the middle of their tables), so
+  two SLVT or three LVT levels on each of the 52 failing slots give the
+  23 ps and the 10 ps margin.
+* Write-back into the banks (est.). The bank's write clock leads the write
+  registers by the SRAM clock lead (section 6.1), which these paths lose. The
+  worst path ends in an AND5x1 that drives 10.9 fF to the macro pin at a
+  124 ps slew, so sizing that gate and raising the merge's threshold gives
+  the 16 ps without a change to the lead.
+* Load inputs. The outside share fell by 25 ps, and the inside share by 30 ps
+  to 340 ps. The port buffer and the decoder's first gates need 6 ps.
+
+The repair after routing keeps 10 ps of setup margin (``eco_setup_margin``), so
+each class must gain its miss and 10 ps. About 800 endpoints lie within
+30 ps of failing at 625 ps, with cones of a few thousand cells. Raising them
+to LVT or SLVT adds about 10 points to the SLVT share.
+
+13.3 PHY shares
+---------------
+
+The PHY's 440 ps leaves 185 ps of each period. The shares at SS of the start
+point are listed below (``flow/phy_report.tcl`` with the grade's
+constraints).
+
+====================  ================================================  ===========
+Path                  Composition at SS (ps)                            Total (ps)
+====================  ================================================  ===========
+Transmit              138.7 flop, hold buffer and wire, 15.3 skew       173.9
+                      (PHY pin early), 20 uncertainty
+Receive               22.0 derate on the PHY's 440 ps arc, 46.1 wire,   136.7
+                      15.0 skew, 33.5 register setup, 20 uncertainty
+====================  ================================================  ===========
+
+Transmit keeps 11.1 ps and receive 48.3 ps, so transmit must not lose time
+in the grade, and its registers stay just above the halo. The PHY clock pin
+stays 15 ps ahead of its registers (section 6). That costs transmit 15 ps
+at SS and gives transmit hold at FF the same. The start point's transmit
+hold at FF is +18.8 ps, so a later pin would call for a hold buffer in front
+of each transmit pin, which costs more at SS than the 15 ps. Receive hold at
+FF is +48.3 ps.
+
+13.4 Ports
+----------
+
+The inside share of each port is the period less its outside share: 340 ps
+for ``ld_`` inputs and ``ld_ready`` (370 ps at 680 ps), 312.5 ps for
+``sync_start`` (340 ps) and 376 ps for ``trace_`` (410 ps). The ``ld_``
+inputs feed the header decoder and are the only port class that missed at
+the start point. ``sync_start`` keeps 45.8 ps there and the trace outputs
+more than 30 ps. ``reg_`` stays at 4 ns on ``hclk``.
+
+13.5 Clocks
+-----------
+
+The clock structure of section 6 is kept. The SRAM clock lead stays at
+75 ps with its window of 50 to 100 ps at SS. A bank read gains the lead and
+a bank write loses it, so moving it trades one against the other. At the
+start point the bank read paths keep 42.0 ps (est.) and the write paths
+miss by 15.9 ps (est.). The write paths are mended in their logic
+(section 13.2), and a lead under 50 ps would need hold buffers at the SRAM
+inputs at FF, where the lead shrinks to about 40 ps (section 6.1). The
+register skew target is 10% of the period, 62.5 ps, and release 1.1's tree
+gave 32.0 ps. The clock check takes it as ``--skew-max 62.5``.
+
+13.6 SLVT and sizing
+--------------------
+
+Release 1.1 used SLVT for 5.8% of its cells. The grade may use up to 28%,
+about 17,000 of 60,000 placed cells. Synthesis maps with every threshold
+available (tools/README.rst), and the repairs of the placement, tree and
+ECO stages raise thresholds and sizes only on paths that miss. The project's
+check holds the routed layout to 28% (``tests/check_vt.py``).
+
+13.7 Drop
+---------
+
+The macro currents of the specification scale with frequency by
+680 / 625 = 1.088. They are listed below at 0.63 V.
+
+=======================  ===========  ========  =========
+Macro                    Power (mW)   Current   Count
+=======================  ===========  ========  =========
+``fakeram_256x128``      1.714        2.72 mA   32
+``fakeregfile_128x64``   1.371        2.18 mA   5
+``fakeram_256x64``       1.029        1.63 mA   1
+``link_phy``             30.845       48.96 mA  1
+=======================  ===========  ========  =========
+
+The macros draw 148.5 mA in all, against 136.5 mA at 680 ps, and the
+standard cells' switching power also grows with frequency. The grid is that
+of release 1.1, whose worst drop was 10.8 mV (1.71%) on VDD at the PHY and
+10.4 mV (1.65%) on VSS at bank 1. Scaled by 1.088 these become about
+11.8 mV (1.86%) and 11.3 mV (1.80%) (est.), within the 12.6 mV of 2%. The
+PHY supply pins take most of their drop from the PHY's own current, so they
+scale the same way. The grid is not changed, and the margin of about 0.8 mV
+is measured by sign-off.
+
+13.8 Utilization
+----------------
+
+Synthesis of release 1.2's RTL for 625 ps gave 46,972 cells, 81 more than
+the same RTL synthesized for 680 ps (46,891). The outline is release 1.1's (368.064 x 298.350 um),
+and the placed design fills 56% of the core as release 1.1's does, because
+the macros are 51,100 um2 of the 60,200 um2 placed. The figures of the
+first layout are in record r18.
