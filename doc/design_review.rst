@@ -208,3 +208,25 @@ E9    In the first layout of the patch the window     High    The error event is
 E9 was found by the ECO's routed timing after the review, and not by the
 reader. It moved the read-back of stop pending by one edge and left every
 other outcome as reviewed.
+
+A later reading of the reference model found that it resets the sequencer
+state one edge after the ports (``RESET_STATE = 3`` against
+``RESET_PORTS = 2``), where the specification said that ``rst_n`` takes
+effect at edge ``a + 2`` for everything. The case below was simulated on the
+patched RTL and run through the model. Both give the same result at every
+port and register, so the model and the RTL are right, and the text was
+fixed.
+
+====  ==============================================  ======  ==============================================  ============================
+ID    Failing case                                    Sev.    Specification now                               Covered by
+====  ==============================================  ======  ==============================================  ============================
+E10   A 32-step program writes bank 0 word 40 in      Low     The edges are given by group: ports after       ``+test=reset`` and
+      every step, with ``rst_n`` sampled low at               ``a + 2`` and ``b + 2``, control registers at   ``+test=error_stop`` hold
+      edges 20 to 23. Step 11's write-back at                 ``a + 3`` and from ``b + 3``, the last SRAM     the write-back and the
+      ``a + 2`` lands, so the next run traces                 write and access at ``a + 2``, a load beat at   state edges. No run places
+      0x1FFF in RTL and model, where the old text             ``a + 1`` or ``a + 2`` dropped, and received    a load beat, an access or a
+      gave 0x0FFF. A load beat at ``a + 1`` is taken          words taken from ``b + 3`` (spec 11).           received word at those
+      and lost, a STEPS write at ``a + 2`` is                                                                 edges, since the testbench
+      acknowledged and lost, and a word captured at                                                           and cases are locked for
+      ``b + 2`` is dropped.                                                                                   the 1600 MHz grade.
+====  ==============================================  ======  ==============================================  ============================

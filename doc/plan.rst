@@ -722,7 +722,10 @@ The routed netlist is also proved equal to the RTL by the equivalence tool
 (``make equivalence``, see ``tools/README.rst``), with ``scan_en`` and
 ``scan_mode`` held at 0. A copy with one inverter of lane 0's sum of
 products made a buffer must be disproved with the point that differs
-(``make equivalence-lane-bad``). A copy with one sequencer gate changed ends
+(``make equivalence-lane-bad``). The same change in the netlist of release
+1.2's patched synthesis is disproved against the patched RTL in 103 s, with
+the difference at ``trace_result[0]`` (``make eco-equivalence-lane-bad``,
+record r18). A copy with one sequencer gate changed ends
 without an answer and fails too (``make equivalence-bad``), which shows
 that some faults are found only as a failed proof.
 

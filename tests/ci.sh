@@ -60,6 +60,12 @@ config=signoff/leu_tile_eco1.toml signoff_step build/ci/eco_function --only lock
     > build/ci/eco_function.out 2>&1 &
 eco_function=$!
 
+# The 1600 MHz grade's function checks on the same patched RTL, at 625 ps
+step "design description of the 1600 MHz grade" make build/grade_1600/design.json
+config=signoff/leu_tile_1600.toml signoff_step build/ci/grade_function --only lock,design,bench \
+    > build/ci/grade_function.out 2>&1 &
+grade_function=$!
+
 # Function, with coverage from the RTL freeze on
 step "lock, design, bench, mutants, coverage" \
     signoff_step build/ci/function --only lock,design,bench,mutants,coverage
@@ -81,6 +87,12 @@ step "floorplan and scan targets" python3 tests/check_floorplan.py --require-cha
 step "clock tree" make cts
 step "detailed route and repair" make eco
 step "routed layout against the pending list" python3 tests/check_route.py build/pnr/6_final_summary.txt
+
+# The grade's flow through detailed routing and its repair, in the background
+# beside the checks of release 1.1's routed database
+( make grade-eco && python3 tests/check_route.py build/grade_1600/pnr/6_final_summary.txt ) \
+    > build/ci/grade_flow.out 2>&1 &
+grade_flow=$!
 step "equivalence of the routed netlist" make equivalence
 step "equivalence disproves a changed lane gate, synthesized netlist" make equivalence-lane-bad
 # On the routed netlist the same change ended without an answer after 772 s,
@@ -96,16 +108,27 @@ pending_step clocks "clock skew, SRAM lead and PHY clock pin" make clocks
 step "hand-off views" make views
 step "committed views" signoff_step build/ci/rebuilt --only rebuilt
 
-echo "=== ECO lock, design, bench, mutants"
-if wait "$eco_function"; then
-    cat build/ci/eco_function.out
-    echo "=== ECO lock, design, bench, mutants: pass"
-    passed=$((passed + 1))
-else
-    cat build/ci/eco_function.out
-    echo "=== ECO lock, design, bench, mutants: FAIL"
-    failed=$((failed + 1))
-fi
+# Background steps
+background() {
+    local name="$1"
+    local job="$2"
+    local out="$3"
+    echo "=== $name"
+    if wait "$job"; then
+        tail -40 "$out"
+        echo "=== $name: pass"
+        passed=$((passed + 1))
+    else
+        tail -40 "$out"
+        echo "=== $name: FAIL"
+        failed=$((failed + 1))
+    fi
+}
+
+background "ECO lock, design, bench, mutants" "$eco_function" build/ci/eco_function.out
+background "1600 MHz grade lock, design, bench" "$grade_function" build/ci/grade_function.out
+background "1600 MHz grade flow through detailed route and repair, against the pending list" \
+    "$grade_flow" build/ci/grade_flow.out
 
 echo "$passed passed, $opened open, $failed failed"
 [ "$failed" -eq 0 ]
