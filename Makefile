@@ -278,27 +278,34 @@ include grade_1600/grade.mk
 
 .PHONY: signoff
 
-# Release 1.1's database and the ECO on it. The two sign-off runs go side by
-# side, each with --record, and write their logs to build/; the project's own
-# checks of what they do not measure follow for each database: floorplan,
-# keep-out, pins and chains, SLVT share, the routed layout against the pending
-# list, the drop at the PHY supply pins from sign-off's own node voltages, the
-# PHY keep-out on the routed DEF and the PHY's transmit and receive timing, the
-# four-state reset, scan shift, equivalence and the clock targets. Every check
-# runs, and the target fails if any of them failed.
-SIGNOFF_JOBS := 7
+# Release 1.1's database, the ECO on it and the 1600 MHz grade. Two sign-off
+# runs go side by side, as memory allows, and the third starts when one of
+# them ends. Each runs with --record, writes its log to build/ and leaves its
+# exit status beside it, so that a run that is killed counts as failed. The
+# project's own checks of what they do not measure follow for each database:
+# floorplan, keep-out, pins and chains, SLVT share, the routed layout against
+# the pending list, the drop at the PHY supply pins from sign-off's own node
+# voltages, the PHY keep-out on the routed DEF and the PHY's transmit and
+# receive timing, the four-state reset, scan shift, equivalence and the clock
+# targets. Every check runs, and the target fails if any of them failed.
+SIGNOFF_JOBS    := 7
+SIGNOFF_CONFIGS := leu_tile leu_tile_eco1 leu_tile_1600
 
-signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views
+signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views \
+         $(GRADE_PNR)/6_final.gds grade-views $(GRADE_DIR)/design.json
 	status=0; \
-	signoff run signoff/leu_tile.toml -j $(SIGNOFF_JOBS) --record > build/signoff_leu_tile.log 2>&1 & \
-	start_run=$$!; \
+	for name in $(SIGNOFF_CONFIGS); do rm -f build/signoff_$$name.status; done; \
+	run() { signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$$1.log 2>&1; \
+	        echo $$? > build/signoff_$$1.status; }; \
+	run leu_tile & \
 	sleep 60; \
-	signoff run signoff/leu_tile_eco1.toml -j $(SIGNOFF_JOBS) --record > build/signoff_leu_tile_eco1.log 2>&1 & \
-	eco_run=$$!; \
-	wait $$start_run || status=1; \
-	wait $$eco_run || status=1; \
-	cat build/signoff_leu_tile.log build/signoff_leu_tile_eco1.log; \
-	for name in leu_tile leu_tile_eco1; do \
+	run leu_tile_eco1 & \
+	wait -n; \
+	run leu_tile_1600 & \
+	wait; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  cat build/signoff_$$name.log; \
+	  [ "$$(cat build/signoff_$$name.status 2>/dev/null)" = 0 ] || { echo "sign-off of $$name failed or did not end"; status=1; }; \
 	  grep -q "^$$name," runs/signoff.csv || { echo "runs/signoff.csv has no figures of $$name"; status=1; }; \
 	done; \
 	python3 tests/check_floorplan.py --require-chains $(PNR_DIR)/2_place.def || status=1; \
@@ -310,4 +317,5 @@ signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views
 	$(MAKE) reset-x scan-shift equivalence || status=1; \
 	$(MAKE) clocks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
