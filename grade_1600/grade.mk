@@ -39,7 +39,8 @@ $(GRADE_SYNTH)/leu_tile.v: $(GRADE_SYNTH)/inputs.md5
 
 grade-floorplan: $(GRADE_PNR)/1_floorplan.odb
 
-$(GRADE_PNR)/floorplan.md5: $(GRADE_SYNTH)/leu_tile.v $(GRADE_SDC) $(PHY_LEF) $(PHY_SS) $(FLOORPLAN_TCL) $(GRADE_SETTINGS)
+$(GRADE_PNR)/floorplan.md5: $(GRADE_SYNTH)/leu_tile.v $(GRADE_SDC) $(PHY_LEF) $(PHY_SS) $(FLOORPLAN_TCL) $(GRADE_SETTINGS) \
+                           views/leu_tile.lef
 	$(stamp)
 
 $(GRADE_PNR)/1_floorplan.odb: $(GRADE_PNR)/floorplan.md5
@@ -187,9 +188,11 @@ grade-clocks: $(GRADE_PNR)/6_final.odb
 	LEU_CORNER=fast LEU_CLOCK_DIR=$(GRADE_DIR)/clocks $(GRADE_ENV) $(PNR) -log $(GRADE_DIR)/clocks/clock_report_fast.log flow/clock_report.tcl
 	python3 tests/check_clock.py --skew-max 62.5 $(GRADE_DIR)/clocks
 
-# Every own check of the grade, each run even when one before it failed
-grade-own-checks: $(GRADE_PNR)/6_final.gds
+# Every own check of the grade, each run even when one before it failed. The
+# grade's LEF must have release 1.1's size, pins and pin shapes.
+grade-own-checks: $(GRADE_PNR)/6_final.gds $(GRADE_VIEWS)/leu_tile.lef
 	status=0; \
+	python3 tests/compare_lef.py views/leu_tile.lef $(GRADE_VIEWS)/leu_tile.lef || status=1; \
 	python3 tests/check_floorplan.py --require-chains $(GRADE_PNR)/2_place.def || status=1; \
 	python3 tests/check_vt.py $(GRADE_PNR)/6_final.def || status=1; \
 	python3 tests/check_route.py $(GRADE_PNR)/6_final_summary.txt || status=1; \

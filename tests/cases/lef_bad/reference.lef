@@ -1,0 +1,26 @@
+# Reference abstract of two pins for tests/compare_lef.py
+VERSION 5.8 ;
+MACRO leu_tile
+  CLASS BLOCK ;
+  SIZE 368.064 BY 298.35 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  172.224 298.266 172.248 298.35 ;
+    END
+  END clk
+  PIN hclk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 183.072 0.084 183.096 ;
+    END
+  END hclk
+  OBS
+    LAYER M2 ;
+      RECT  10 10 20 20 ;
+  END
+END leu_tile
