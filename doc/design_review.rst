@@ -230,3 +230,64 @@ E10   A 32-step program writes bank 0 word 40 in      Low     The edges are give
       acknowledged and lost, and a word captured at                                                           and cases are locked for
       ``b + 2`` is dropped.                                                                                   the 1600 MHz grade.
 ====  ==============================================  ======  ==============================================  ============================
+
+5 1600 MHz grade (release 1.3)
+==============================
+
+The grade's plan (plan section 13) was reviewed before the grade was signed
+off, by a reader who got only the specification, the plan and the grade's
+locked targets. The reader recomputed the budgets and worked the cases
+below, and the plan was then fixed. The reader also found consistent: the
+185 ps PHY share and the 22 ps derate on its arc, the inside shares of the
+ports (340, 312.5 and 376 ps), the 62.5 ps skew target, the 625 ps bounds of
+the register port's crossings, the scaled currents (148.5 mA in all) and the
+drop estimate, the SRAM write window (475 ps) and input hold at FF, the
+crossbar and sequencer state budgets, the SLVT headroom, the cell counts and
+the die area. The locked figures 39.8% (270 of 680 ps is 39.71%) and
+1.029 mW (0.945 x 1.088 = 1.028) are rounded the harder way by 0.6 ps and
+0.001 mW, and stand.
+
+====  ==============================================  ======  ==============================================  ============================
+ID    Failing case                                    Sev.    Plan now                                        Covered by
+====  ==============================================  ======  ==============================================  ============================
+G1    Four classes were given only their miss,        Med.    Each class is given its miss and 10 ps, the     Record r18 (slack by class
+      though the repair keeps 10 ps of margin: the            operand class two LVT cells (about 28 ps),      on the first layout)
+      error event 46 of 55.5 ps, the reset fan-out            and the endpoint under 0.1 ps is named as
+      24 of 34.1, the write-back 16 of 25.9 and the           unclassed (plan 13.1, 13.2).
+      load inputs 6 of 15.8. The operand class had
+      no source, and the classes held 178 of 179
+      endpoints.
+G2    The error event's worst path has 12 SLVT cells  Med.    Stated that no threshold change alone closes    Record r18: ``error_q`` at
+      of 18, so an all-SLVT path gains about 52 ps            the class and that the time must come from      +15.4 ps, its worst path
+      of the 55.5 needed. The reader proposed a               resynthesis of the sequencer at 625 ps and      549.2 ps, 50 ps shorter
+      two-cycle path from STEPS.                              free placement, which the first layout must     than at the start, with no
+                                                              show (plan 13.2). No multicycle path is set.    exception
+G3    The PHY pin's 15 ps lead at SS is about 8 ps    Med.    Corrected (plan 13.3). The lead is kept,        ``flow/phy_report.tcl`` in
+      at FF, not 15. With a balanced pin transmit             because transmit hold at FF would sit at the    ``make grade-own-checks``,
+      gains 15 ps at SS and keeps 10.7 ps of hold,            10 ps repair margin, and the pin is judged by   record r18
+      at the repair margin, so a tree a few ps                transmit and receive slack at both corners.
+      later adds a hold buffer on every transmit
+      pin.
+G4    The link limits count cycles. A link of         Med.    Plan 13 gives the limits at 625 ps (``D``       Integration notes section
+      5.44 ns, legal at 680 ps, is 9 cycles at                within 5.0 ns, start skew within 1.25 ns),      12 (a chip requirement, not
+      625 ps. With the partner 2 cycles late, the             and the integration notes make them a           testable in the tile)
+      word for step ``last + 20`` is written after            requirement on the chip.
+      its read and the import window error is set,
+      which stops a run with stop on error set.
+G5    The receive share charged the PHY pin's skew    Low     The skew is defined as a cost, launch less      ``flow/phy_report.tcl``
+      as if the pin led its receive registers, and            capture, and the receive figure is the pin
+      the rows did not add to their totals.                   after the receive register's clock. The totals
+                                                              are the report's (plan 13.3).
+G6    "Raising the threshold" was written for LVT     Low     Written as lowering the threshold (plan 13.2,   None needed
+      and SLVT, whose threshold is lower.                     13.6).
+G7    60,200 um2 over 108,560 um2 is 55.5%, not 56%,  Low     Utilization given on the core of                ``tests/check_floorplan.py``
+      and the period figures of sections 2 to 11              106,951.6 um2 (plan 13.8), and ``rst_n``,       in ``make grade-own-checks``
+      (``rst_n`` 2.72 ns, 68 ps skew, the 240 ps              the skew, the PHY share and the link limits
+      PHY share) were not restated for 625 ps.                at 625 ps in the table of plan 13.
+====  ==============================================  ======  ==============================================  ============================
+
+The reader also noted what the documents cannot show: the synchronizers'
+resolution time at 625 ps (no time constant is given for the kit's flops),
+whether the PHY is rated for 625 ps, and whether synthesis with every
+threshold stays under 28% SLVT before the routed check.
+

@@ -706,7 +706,7 @@ Check                           What it judges                                 B
 ``tests/check_keepout.py``      No cell in the PHY halo and no wire or via on  ``tests/cases/keepout_bad``
                                 M1 to M7 over the PHY, on the routed DEF
 ``flow/phy_report.tcl``         Transmit and receive slack at the PHY pins at  an FF view with an 80 ps
-                                SS and FF, and the use of the 240 ps share     transmit hold
+                                SS and FF, and the use of the tile's share     transmit hold
 ``flow/model_check.tcl``        The tile's Liberty models against the flat     a model with one arc
                                 netlist with SPEF on the port paths            removed
 ``tests/check_floorplan.py``    Outline, utilization, halo and keep-out, pin   ``tests/cases/floorplan_bad``,
@@ -716,6 +716,9 @@ Check                           What it judges                                 B
 ``tests/check_route.py``        No unrouted net, and no router violation,      ``tests/cases/route_bad``
                                 negative slack or electrical violation that
                                 ``signoff/pending`` does not list
+``tests/compare_lef.py``        A speed grade's LEF against release 1.1's:     ``tests/cases/lef_bad``
+                                size, pins and pin shapes equal, obstruction
+                                shapes counted by layer
 ==============================  =============================================  ==========================
 
 The routed netlist is also proved equal to the RTL by the equivalence tool
@@ -764,11 +767,21 @@ Tile share of a PHY path               240 ps              185 ps
 ``trace_`` outside (39.8%)             270 ps              249 ps
 Register skew (10% of the period)      68 ps               62.5 ps
 Crossings of the register port         680 ps max          625 ps max
+``rst_n`` minimum (4 cycles)           2.72 ns             2.50 ns
+Link delay ``D`` (at most 8 cycles)    5.44 ns             5.00 ns
+Start skew of linked tiles (2 cycles)  1.36 ns             1.25 ns
 PHY supply current                     45 mA               48.96 mA
 Lane SRAM current                      2.5 mA              2.72 mA
 =====================================  ==================  ==================
 
 The 39.8% of 625 ps is 248.75 ps, and the constraint rounds it up to 249 ps.
+The link limits of the specification (section 6.4) count cycles, so they
+shrink in time with the period. A link whose delay was 8 cycles at 680 ps
+(up to 5.44 ns) may take 9 cycles at 625 ps, and its words then arrive
+after their first safe read and set the import window error. A chip that
+runs the grade must keep ``D`` within 5.0 ns and the start skew within
+1.25 ns, or schedule its programs for a longer link, which the tile cannot
+change.
 ``hclk``, scan shift, the 4 ns register port, hold at FF with 8 ps
 uncertainty, the 28% SLVT ceiling, the 2% drop and throughput are as for
 release 1.1.
@@ -797,8 +810,8 @@ Load inputs                        9      -5.8     587.1   4/1/0           ``ld_
 Operand to lane result             2      -3.5     550.2   7/2/0           ``g_slot[18].operand_q`` to ``result``
 =================================  =====  =======  ======  ==============  ===============================================
 
-The load input's delay counts from the port, after its 285 ps outside
-share. The PHY paths hold: transmit uses 173.9 ps of its 185 ps share at SS
+One more endpoint misses by less than 0.1 ps and is not classed. The load
+input's delay counts from the port, after its 285 ps outside share. The PHY paths hold: transmit uses 173.9 ps of its 185 ps share at SS
 (+11.1 ps), receive uses 136.7 ps (+48.3 ps), and hold at FF is +18.8 ps
 (transmit) and +48.3 ps (receive).
 
@@ -808,58 +821,74 @@ share. The PHY paths hold: transmit uses 173.9 ps of its 185 ps share at SS
 Every class above was timed and repaired for 680 ps, so each stopped at the
 first configuration that met that period. The grade synthesizes release
 1.2's RTL for 625 ps and places, sizes and repairs it for 625 ps from the
-floorplan on. The classes take their time from the sources below.
+floorplan on. The repair after routing keeps 10 ps of setup margin
+(``eco_setup_margin``), so each class must gain its miss and 10 ps. At SS an
+LVT cell is about 23% faster than its RVT twin and an SLVT cell about 37%
+(AO22x1, AND4x1, OA332x1 and BUFx2 at the middle of their tables). The
+classes take their time from the sources below.
 
-* Error event and sequencer state. The paths are 8 to 18 cells deep and must
-  lose 46 ps, 8% of their delay. The ECO copied the error event's cones from
-  a synthesis at 680 ps into a placement whose other cells were locked. In
-  the grade the sequencer is synthesized whole at 625 ps and placed freely,
-  and the repair can raise the threshold of the RVT cells that remain.
-* Main reset fan-out. The synchronizer's third stage drives every control
-  register of the main domain through a buffer tree built for 680 ps. Rebuilt
-  for 625 ps, the tree needs 24 ps less, about one buffer level.
-* Crossbar slot multiplexers. The worst slot path is ten RVT cells, a
-  scan flop, a buffer and eight levels of AND-OR of about 50 ps each. At SS
-  an LVT cell is about 23% faster than its RVT twin and an SLVT cell about
-  37% (AO22x1, AND4x1, OA332x1 and BUFx2 at the middle of their tables), so
-  two SLVT or three LVT levels on each of the 52 failing slots give the
-  23 ps and the 10 ps margin.
-* Write-back into the banks (est.). The bank's write clock leads the write
-  registers by the SRAM clock lead (section 6.1), which these paths lose. The
-  worst path ends in an AND5x1 that drives 10.9 fF to the macro pin at a
-  124 ps slew, so sizing that gate and raising the merge's threshold gives
-  the 16 ps without a change to the lead.
-* Load inputs. The outside share fell by 25 ps, and the inside share by 30 ps
-  to 340 ps. The port buffer and the decoder's first gates need 6 ps.
+* Error event (55.5 ps). The worst path is 18 cells, of which 12 are SLVT
+  already, so even an all-SLVT path gains only about 52 ps. The ECO copied
+  these cones from a synthesis at 680 ps into a placement whose other cells
+  were locked. The grade synthesizes the sequencer whole for 625 ps, which
+  can restructure the window check and the error event, and places it
+  freely. The first layout (record r18) must show that this is enough,
+  since no threshold change alone closes the class.
+* Sequencer counters and state (45.1 ps). The worst path is eight RVT cells
+  of 576 ps, and LVT alone on it gives about 130 ps.
+* Main reset fan-out (34.1 ps). The synchronizer's third stage drives every
+  control register of the main domain through a buffer tree built for
+  680 ps. The tree is rebuilt for 625 ps, and its seven RVT cells in LVT
+  give about 80 ps.
+* Crossbar slot multiplexers (33.1 ps). The worst slot path is ten RVT cells,
+  a scan flop, a buffer and eight levels of AND-OR of about 50 ps each. Two
+  SLVT or three LVT levels on each of the 52 failing slots give 37 or 35 ps.
+* Write-back into the banks (25.9 ps, est.). The bank's write clock leads the
+  write registers by the SRAM clock lead (section 6.1), which these paths
+  lose. The worst path ends in an AND5x1 that drives 10.9 fF to the macro
+  pin at a 124 ps slew. Sizing that gate and lowering the threshold of its
+  four RVT cells gives the time without a change to the lead.
+* Load inputs (15.8 ps). The outside share fell by 25 ps, and the inside
+  share by 30 ps to 340 ps. Four of the path's five cells are RVT, and LVT
+  on them gives about 50 ps.
+* Operand to lane result (13.5 ps). Seven of the path's nine cells are RVT,
+  about 60 ps each, so two of them in LVT give about 28 ps.
 
-The repair after routing keeps 10 ps of setup margin (``eco_setup_margin``), so
-each class must gain its miss and 10 ps. About 800 endpoints lie within
-30 ps of failing at 625 ps, with cones of a few thousand cells. Raising them
-to LVT or SLVT adds about 10 points to the SLVT share.
+About 800 endpoints lie within 30 ps of failing at 625 ps, with cones of a
+few thousand cells. Lowering their threshold to LVT or SLVT adds about 10
+points to the SLVT share.
 
 13.3 PHY shares
 ---------------
 
 The PHY's 440 ps leaves 185 ps of each period. The shares at SS of the start
 point are listed below (``flow/phy_report.tcl`` with the grade's
-constraints).
+constraints). Skew is the launching clock's arrival less the capturing
+clock's, net of the reconvergence credit, so a positive figure is a cost.
 
 ====================  ================================================  ===========
 Path                  Composition at SS (ps)                            Total (ps)
 ====================  ================================================  ===========
 Transmit              138.7 flop, hold buffer and wire, 15.3 skew       173.9
-                      (PHY pin early), 20 uncertainty
+                      (PHY pin ahead of the transmit register), 20
+                      uncertainty
 Receive               22.0 derate on the PHY's 440 ps arc, 46.1 wire,   136.7
-                      15.0 skew, 33.5 register setup, 20 uncertainty
+                      15.0 skew (PHY pin after the receive register's
+                      clock), 33.5 register setup, 20 uncertainty
 ====================  ================================================  ===========
 
-Transmit keeps 11.1 ps and receive 48.3 ps, so transmit must not lose time
-in the grade, and its registers stay just above the halo. The PHY clock pin
-stays 15 ps ahead of its registers (section 6). That costs transmit 15 ps
-at SS and gives transmit hold at FF the same. The start point's transmit
-hold at FF is +18.8 ps, so a later pin would call for a hold buffer in front
-of each transmit pin, which costs more at SS than the 15 ps. Receive hold at
-FF is +48.3 ps.
+The totals are the report's and differ from the sums by rounding. Transmit
+keeps 11.1 ps and receive 48.3 ps, so transmit must not lose time in the
+grade, and its registers stay just above the halo. The PHY clock pin stays
+aimed 15 ps ahead of the transmit registers (section 6). That costs
+transmit 15 ps at SS. The lead scales with the tree to about 8 ps at FF
+(section 6.1), which transmit hold keeps. The start point's transmit hold at
+FF is +18.8 ps, so a balanced pin would leave about 10.7 ps, at the hold
+repair margin, and any later tree that moves the pin by a few ps would put a
+hold buffer in front of each transmit pin, which costs more at SS than the
+15 ps. The pin is judged by the transmit and receive slack at both corners
+(``flow/phy_report.tcl``), and the 30 ps balance target of section 6.2
+stays as a bound on the tree. Receive hold at FF is +48.3 ps.
 
 13.4 Ports
 ----------
@@ -890,7 +919,8 @@ gave 32.0 ps. The clock check takes it as ``--skew-max 62.5``.
 Release 1.1 used SLVT for 5.8% of its cells. The grade may use up to 28%,
 about 17,000 of 60,000 placed cells. Synthesis maps with every threshold
 available (tools/README.rst), and the repairs of the placement, tree and
-ECO stages raise thresholds and sizes only on paths that miss. The project's
+ECO stages lower thresholds and raise sizes only on paths that miss. Since
+synthesis alone could pass 28%, the share is read on the routed layout. The project's
 check holds the routed layout to 28% (``tests/check_vt.py``).
 
 13.7 Drop
@@ -923,5 +953,7 @@ is measured by sign-off.
 Synthesis of release 1.2's RTL for 625 ps gave 46,972 cells, 81 more than
 the same RTL synthesized for 680 ps (46,891). The outline is release 1.1's (368.064 x 298.350 um),
 and the placed design fills 56% of the core as release 1.1's does, because
-the macros are 51,100 um2 of the 60,200 um2 placed. The figures of the
+the macros are 51,100 um2 of the 60,200 um2 placed. The floorplan counts
+55.3% of the 106,951.6 um2 core on the synthesized netlist, placement 56.3%
+and the final layout 56.5%, against 56.1% and 56.3% for release 1.1. The figures of the
 first layout are in record r18.
