@@ -278,9 +278,9 @@ include grade_1600/grade.mk
 
 .PHONY: signoff
 
-# Release 1.1's database, the ECO on it and the 1600 MHz grade. Two sign-off
-# runs go side by side, as memory allows, and the third starts when one of
-# them ends. Each runs with --record, writes its log to build/ and leaves its
+# Release 1.1's database, the 1600 MHz grade and the ECO on release 1.1. Two
+# sign-off runs go side by side, as memory allows, and the third starts when
+# one of them ends. Each runs with --record, writes its log to build/ and leaves its
 # exit status beside it, so that a run that is killed counts as failed. The
 # project's own checks of what they do not measure follow for each database:
 # floorplan, keep-out, pins and chains, SLVT share, the routed layout against
@@ -289,7 +289,7 @@ include grade_1600/grade.mk
 # receive timing, the four-state reset, scan shift, equivalence and the clock
 # targets. Every check runs, and the target fails if any of them failed.
 SIGNOFF_JOBS    := 7
-SIGNOFF_CONFIGS := leu_tile leu_tile_eco1 leu_tile_1600
+SIGNOFF_CONFIGS := leu_tile leu_tile_1600 leu_tile_eco1
 
 signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views \
          $(GRADE_PNR)/6_final.gds grade-views $(GRADE_DIR)/design.json
@@ -299,9 +299,9 @@ signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views \
 	        echo $$? > build/signoff_$$1.status; }; \
 	run leu_tile & \
 	sleep 60; \
-	run leu_tile_eco1 & \
-	wait -n; \
 	run leu_tile_1600 & \
+	wait -n; \
+	run leu_tile_eco1 & \
 	wait; \
 	for name in $(SIGNOFF_CONFIGS); do \
 	  cat build/signoff_$$name.log; \
