@@ -202,3 +202,22 @@ grade-own-checks: $(GRADE_PNR)/6_final.gds $(GRADE_VIEWS)/leu_tile.lef
 	$(MAKE) grade-reset-x grade-scan-shift grade-equivalence || status=1; \
 	$(MAKE) grade-clocks || status=1; \
 	exit $$status
+
+# ============================================================================
+# Timing models of the grade against its flat netlist
+# ============================================================================
+
+.PHONY: grade-model-check
+
+GRADE_MODEL_CHECK     := $(GRADE_VIEWS)/model_check
+GRADE_MODEL_CHECK_ENV := LEU_VIEWS=$(GRADE_VIEWS) LEU_MODEL_CHECK=$(GRADE_MODEL_CHECK) LEU_SETTINGS=$(GRADE_SETTINGS)
+
+grade-model-check: $(addprefix $(GRADE_VIEWS)/leu_tile,.v .spef .views.sdc _ss.lib _ff.lib)
+	@mkdir -p $(GRADE_MODEL_CHECK)
+	for corner in slow fast; do \
+	  for side in flat model; do \
+	    LEU_CORNER=$$corner LEU_SIDE=$$side $(GRADE_MODEL_CHECK_ENV) $(PNR) \
+	      -log $(GRADE_MODEL_CHECK)/$${side}_$$corner.log flow/model_check.tcl || exit 1; \
+	  done; \
+	  cat $(GRADE_MODEL_CHECK)/model_check_$$corner.txt; \
+	done
