@@ -13,8 +13,9 @@ partner tile on the next chip. The main clock ``clk`` runs at 680 ps
 (1.47 GHz) at SS and the host clock ``hclk`` at 10 ns. The hand-off set is
 listed in "Dawn-LEU tile and link PHY views and models", section 6.1, and the
 status of release 1.1 is given in "Dawn-LEU logic evaluation tile", section
-2. Release 1.2, an ECO of release 1.1, is described in section 11, and every
-other section holds for both releases.
+2. Release 1.2, an ECO of release 1.1, is described in section 11, and
+the 1600 MHz grade of release 1.3 in section 12. Every other section holds
+for all three, with the clock figures of section 12 for the grade.
 
 Every figure read from a layout or a run stands in a table with a Run
 column, which names the run it was read from. "r14 final" is the layout of
@@ -554,3 +555,90 @@ slower because the nets that drive them were rerouted when the ECO joined
 them, and every ``reg_rdata`` bit moved by up to the figure above. The
 chip's budgets for these ports are still met inside the tile, with 79.8 ps
 left at ``ld_ready`` at SS (record r16).
+
+12 Release 1.3, the 1600 MHz grade
+==================================
+
+Release 1.3 adds a speed grade of the tile with ``clk`` at 625 ps (1.6 GHz)
+at SS. It has the function of release 1.2 (IDENT version 2), and the
+outline, pins, pin shapes and PHY place of release 1.1, so it drops into
+the same place in the chip. Its layout is its own, built from release 1.2's
+RTL by the flow's scripts with the grade's constraints
+(``constraints/leu_tile_1600.func.sdc``) and settings
+(``grade_1600/settings.tcl``). Its hand-off views are in
+``views/grade_1600/``, and ``make grade-views`` builds the whole set in
+``build/grade_1600/views/``.
+
+12.1 Clocks and link
+--------------------
+
+The grade's clock conditions are listed below. ``hclk``, scan shift and the
+register port are as for release 1.1.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+``clk`` period                 625 ps at SS, 20 ps setup and 8 ps hold
+                               uncertainty
+``rst_n`` minimum length       4 ``clk`` cycles (2.5 ns)
+Link delay ``D``               1 to 8 cycles, at most 5.0 ns
+Start skew of linked tiles     at most 2 cycles (1.25 ns)
+Crossings of the register      625 ps max, no hold check
+port
+=============================  ==============================================
+
+The link limits of "Dawn-LEU tile: ports, registers, timing", section 6.4,
+count cycles. A link built for 680 ps may take up to 5.44 ns, which is 9
+cycles at 625 ps, and its words then arrive after their first safe read and
+set the import window error. A chip that runs the grade must keep the link
+within 5.0 ns and the start skew within 1.25 ns.
+
+12.2 Timing models
+------------------
+
+The minimum period of the grade's models is listed below (ps) against
+those of releases 1.1 and 1.2, read as in "Dawn-LEU tile and link PHY views
+and models", section 6.3.
+
+==========================  ======  ======  ======
+Model                       SS      TT      FF
+==========================  ======  ======  ======
+Release 1.1                 648.1   506.3   454.2
+Release 1.2                 670.5   506.2   454.2
+1600 MHz grade              604.9   476.2   437.4
+==========================  ======  ======  ======
+
+The slack of each port group at the grade's budgets (285, 312.5 and 249 ps
+outside, 4 ns on ``reg_``) is listed below (ps), from the models and from
+the flat netlist with SPEF (``make grade-model-check``), setup at SS and
+hold at FF.
+
+==================  ===========  ===========  ==========  ==========
+Port group          Setup flat   Setup model  Hold flat   Hold model
+==================  ===========  ===========  ==========  ==========
+``ld_`` inputs      25.6         25.6         34.3        34.3
+``ld_ready``        64.0         51.7         58.3        54.9
+``sync_start``      67.0         67.0         37.1        37.1
+``trace_`` outputs  77.0         70.5         26.0        18.6
+``reg_`` inputs     5,768.8      5,768.8      18.5        18.5
+``reg_`` outputs    5,493.1      5,477.4      56.9        55.1
+==================  ===========  ===========  ==========  ==========
+
+Every port group keeps positive slack inside the tile at the grade's
+budgets. The models err on the safe side by up to 15.7 ps, as those of
+release 1.1 do.
+
+12.3 LEF
+--------
+
+The grade's LEF has the size, the 197 pins and the pin shapes of release
+1.1's LEF (``tests/compare_lef.py``). Its obstruction shapes on M1, M8 and
+M9 are those of release 1.1, since the rails and the grid are unchanged.
+Those on M2 to M7 and on the threshold layers follow the grade's own cells
+and wires, and share only about 2% of their shapes with release 1.1's.
+
+12.4 Power and drop
+-------------------
+
+To be filled from the grade's sign-off run.
+

@@ -7,7 +7,8 @@ Runs of the tile
 ==================
 
 Each run that decided something has a record in this folder. Setup figures
-are at SS with 680 ps and 20 ps uncertainty, from the stage named. Hold,
+are at SS with 680 ps and 20 ps uncertainty, from the stage named, and at
+625 ps for the 1600 MHz grade's rows from r18 on. Hold,
 overflow and DRC are blank where the stage does not give them.
 
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
@@ -44,6 +45,11 @@ r16     d492fea     sign-off     +31.9      0            +12.5                0 
 r16     d492fea     sign-off     +19.1      0            +12.5                0      ECO SIGNOFF PASS; 204 added, 45 removed
 r17     d492fea     release      +31.9      0            +12.5                0      SIGNOFF PASS, --release
 r17     d492fea     release      +19.1      0            +12.5                0      ECO SIGNOFF PASS, --release
+r18     4ea463f     start 625    -45.5      -1.446       +12.7                       release 1.2's database at 625 ps
+r18     deee3a8     routed       +15.3      0            +11.0                0      grade layout 1; 158 pins moved
+r18     (trial)     routed       +12.8      0            +10.5                0      pins copied; 2 slew misses
+r18     6eefa11     routed       +12.8      0            +10.5      326       0      slew margin 25%; 20.9% SLVT
+r18     6eefa11     sign-off                                                          trial; killed for memory
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
