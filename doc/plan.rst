@@ -950,10 +950,12 @@ is measured by sign-off.
 13.8 Utilization
 ----------------
 
-Synthesis of release 1.2's RTL for 625 ps gave 46,972 cells, 81 more than
-the same RTL synthesized for 680 ps (46,891). The outline is release 1.1's (368.064 x 298.350 um),
-and the placed design fills 56% of the core as release 1.1's does, because
-the macros are 51,100 um2 of the 60,200 um2 placed. The floorplan counts
-55.3% of the 106,951.6 um2 core on the synthesized netlist, placement 56.3%
-and the final layout 56.5%, against 56.1% and 56.3% for release 1.1. The figures of the
-first layout are in record r18.
+Synthesis of release 1.2's RTL for 625 ps gave 46,972 cells by its own
+report (46,933 as sign-off counts them), 81 more than the same RTL
+synthesized for 680 ps (46,891). The outline is release 1.1's (368.064 x
+298.350 um), and the placed design fills 56% of the core as release 1.1's
+does, because the macros are 51,100 um2 of the 59,982 um2 placed. The
+floorplan counts 55.3% of the 106,951.6 um2 core on the synthesized
+netlist, placement 56.1% and the final layout 56.6%, against 56.1% and
+56.3% for release 1.1. The figures of the layouts are in records r18 and
+r19.

@@ -221,3 +221,10 @@ grade-model-check: $(addprefix $(GRADE_VIEWS)/leu_tile,.v .spef .views.sdc _ss.l
 	  done; \
 	  cat $(GRADE_MODEL_CHECK)/model_check_$$corner.txt; \
 	done
+
+# The grade's routed layout without fill and standard cells
+# (doc/images/routed_grade_1600.png)
+.PHONY: grade-pictures-routed
+
+grade-pictures-routed: $(GRADE_PNR)/6_final.odb
+	LEU_BUILD=$(GRADE_PNR) LEU_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit flow/pictures.tcl
