@@ -640,5 +640,23 @@ and wires, and share only about 2% of their shapes with release 1.1's.
 12.4 Power and drop
 -------------------
 
-To be filled from the grade's sign-off run.
+The grade's power and drop at SS are listed below with release 1.1's, from
+the sign-off runs of record r19. The macro currents are the specification's
+scaled by 680 / 625 (plan section 13.7).
+
+=================================  ==============  ==============
+Figure                             Release 1.1     1600 MHz grade
+=================================  ==============  ==============
+Power on the workload              275.7 mW        300.8 mW
+Worst drop, VDD (at the PHY)       10.8 mV, 1.71%  11.7 mV, 1.86%
+Worst drop, VSS (at bank 1)        10.4 mV, 1.65%  11.3 mV, 1.79%
+Drop at the PHY's VDD pins         10.78 mV        11.73 mV
+Drop at the PHY's VSS pins         3.54 mV         3.85 mV
+=================================  ==============  ==============
+
+The power is an estimate, since the macros draw only what the
+specification states for them (283.9 mW of the grade's 300.8 mW). The
+grade's grid is release 1.1's, so the chip's supply bumps and the share of
+the drop left to the level above are as in section 3, with 0.14% of the
+tile's 2% left on VDD.
 

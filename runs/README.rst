@@ -50,6 +50,10 @@ r18     deee3a8     routed       +15.3      0            +11.0                0 
 r18     (trial)     routed       +12.8      0            +10.5                0      pins copied; 2 slew misses
 r18     6eefa11     routed       +12.8      0            +10.5      326       0      slew margin 25%; 20.9% SLVT
 r18     6eefa11     sign-off                                                          trial; killed for memory
+r19     7a3d765     sign-off     +31.9      0            +12.5                0      SIGNOFF PASS, release 1.1 rebuilt
+r19     7a3d765     sign-off     +11.9      0            +10.6                0      grade SIGNOFF OPEN; bench rows
+r19     7a3d765     sign-off     +19.1      0            +12.5                0      ECO SIGNOFF PASS, rebuilt
+r19     7a3d765     release      +31.9      0            +12.5                0      SIGNOFF PASS, --release
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
