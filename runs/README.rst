@@ -54,6 +54,8 @@ r19     7a3d765     sign-off     +31.9      0            +12.5                0 
 r19     7a3d765     sign-off     +11.9      0            +10.6                0      grade SIGNOFF OPEN; bench rows
 r19     7a3d765     sign-off     +19.1      0            +12.5                0      ECO SIGNOFF PASS, rebuilt
 r19     7a3d765     release      +31.9      0            +12.5                0      SIGNOFF PASS, --release
+r20     7a3d765     release      +11.9      0            +10.6                0      grade SIGNOFF FAIL, --release; bench rows
+r20     7a3d765     release      +19.1      0            +12.5                0      ECO SIGNOFF PASS, --release
 ======  ==========  ===========  =========  ===========  =========  ========  =====  ==========================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
