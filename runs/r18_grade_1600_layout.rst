@@ -139,9 +139,11 @@ stand in ``signoff/pending``:
   while the write crosses on the 10 ns hclk. The run passes at 680 ps and
   fails at 650, 640, 630, 625, 620 and 600 ps.
 - ``test=error_stop`` aborts with ``access for timeline edge 100 made at
-  116``. At exactly 625 ps one hclk period is 16 clk periods, so the host
-  clock keeps one phase against clk, and the testbench's access placement
-  lands one hclk period late. The run passes at 620, 630 and 680 ps.
+  116``, so the testbench's access placement lands one hclk period late.
+  This record first put that down to the host clock keeping one phase
+  against clk at 625 ps. Record r20 found the cause in the testbench's
+  rounding of its clock to 626 ps (section 3 there). The run passes at
+  620, 630 and 680 ps.
 
 Neither failure compares the design with the model: both are the
 testbench's own checks of its stimulus. A change to the testbench or its

@@ -52,7 +52,39 @@ figures equal those of record r19 (setup +11.9 ps, hold +10.6 ps, 300.84 mW,
 46,933 synthesized cells). At 625 ps, 14 of the 16 bench items and 20 of
 the 24 gate-level items of the grade passed.
 
-3 Not checked
+3 Cause of the ``error_stop`` abort
+===================================
+
+Record r18 had put the abort of ``+test=error_stop`` at 625 ps down to the
+10 ns host clock keeping one phase against a 625 ps ``clk``. That did not
+hold. The bench binary of the grade's release run was run again by hand
+with other periods, with the results below.
+
+=============  =================================================
+period_ns      ``+test=error_stop``
+=============  =================================================
+0.620          ``BENCH PASS``
+0.624          ``BENCH PASS``
+0.625          ``ABORT ... access for timeline edge 100 made at 116``
+0.6255         ``ABORT ... access for timeline edge 100 made at 116``
+0.626          ``BENCH PASS``
+0.630          ``BENCH PASS``
+=============  =================================================
+
+At 624 and 626 ps the host clock is just as close to 16 clk periods, and
+the run passes. The testbench toggles its clock every ``period_ns / 2``,
+which its 1 ps time precision rounds from 312.5 ps to 313 ps, so at
+625 ps the clock runs at 626 ps. The reset times that the run prints
+(22,408.296 and 22,479.034 ns) are whole multiples of 313 ps. Its task
+``place_access`` computes clk edges with ``period_ns`` of 0.625 ns, so the
+prediction falls behind by 1 ps a cycle and the access lands one hclk period
+late. Each period tried whose half is a whole picosecond passed. The
+``signoff/pending`` row and the README now give this cause. The run
+``+test=order`` fails at 0.624, 0.625, 0.626 and 0.66 ns alike (``write at
+timeline cycle 75 acknowledged at 254, after 241``, and 246 at 0.66 ns),
+and passes at 0.68 ns, as record r18 found.
+
+4 Not checked
 =============
 
 The grade's two failing runs are the testbench's own stimulus checks, and
