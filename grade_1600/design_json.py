@@ -2,27 +2,40 @@
 # ============================================================================
 # design_json.py : design description of the 1600 MHz grade
 # ============================================================================
-"""Usage: design_json.py RELEASE_DESIGN_JSON PERIOD_NS SDC > DESIGN_JSON
+"""Usage: design_json.py COPY_DIR CASES_DIR PERIOD_NS SDC > DESIGN_JSON
 
-Writes release 1.2's design description with the main clock at PERIOD_NS
-and the grade's function SDC. Everything else, the patched RTL, testbench
-and cases included, stays as release 1.2 has it.
+Writes the design description of the grade's copy (release 1.2's patched
+copy with the grade's bench patches) with its RTL, testbench and model under
+COPY_DIR, every bench run reading its cases from CASES_DIR, the main clock at
+PERIOD_NS and the given function SDC. Paths outside the copy stay as they are.
 """
 import json
 import sys
 
+COPIED = ("rtl/", "tb/", "model/")
+
+
+def moved(path, copy):
+    return f"{copy}/{path}" if path.startswith(COPIED) else path
+
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) != 4:
         sys.exit(__doc__)
-    design = json.load(open(argv[0]))
-    period = float(argv[1])
+    copy, cases, period, sdc = argv[0].rstrip("/"), argv[1].rstrip("/"), float(argv[2]), argv[3]
+    design = json.load(open(f"{copy}/design.json"))
+    design["files"] = [moved(path, copy) for path in design["files"]]
+    bench = design["bench"]
+    bench["files"] = [moved(path, copy) for path in bench["files"]]
+    bench["data"] = [cases]
+    bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+    design["model"] = moved(design["model"], copy)
     clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
     if len(clocks) != 1:
-        sys.exit(f"{argv[0]}: no single clock named clk")
+        sys.exit(f"{copy}/design.json: no single clock named clk")
     clocks[0]["period_ns"] = period
     clocks[0]["target_ns"] = period
-    design["flow"]["sdc"] = [argv[2]]
+    design["flow"]["sdc"] = [sdc]
     json.dump(design, sys.stdout, indent=2)
     print()
 

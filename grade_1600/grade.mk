@@ -18,12 +18,71 @@ GRADE_ENV       := LEU_BUILD=$(GRADE_PNR) LEU_NETLIST=$(GRADE_SYNTH)/leu_tile.v 
 .PHONY: grade-synth grade-floorplan grade-place grade-groute grade-cts grade-route grade-eco grade-gds
 
 # ============================================================================
+# Testbench and cases
+# ============================================================================
+
+# The grade's copy is release 1.2's patched copy with the grade's bench
+# patches on top, in order. Its cases are generated for the grade's period
+# and kept in tests/cases/grade_1600, which sign-off holds to the generated
+# ones (make grade-cases writes them there).
+.PHONY: grade-source grade-cases grade-bench grade-bench-680
+
+GRADE_SRC         := $(GRADE_DIR)/src
+GRADE_PATCHES     := grade_1600/bench_period.patch
+GRADE_CASES       := tests/cases/grade_1600
+GRADE_BUILT_CASES := $(GRADE_DIR)/cases
+GRADE_COPIED      := rtl tb model tests design.json
+
+grade-source: $(GRADE_SRC)/patched.md5
+
+$(GRADE_SRC)/inputs.md5: $(ECO_SRC)/patched.md5 $(GRADE_PATCHES)
+	$(stamp)
+
+$(GRADE_SRC)/patched.md5: $(GRADE_SRC)/inputs.md5
+	rm -rf $(addprefix $(GRADE_SRC)/,$(GRADE_COPIED))
+	cd $(ECO_SRC) && cp -r --parents $(GRADE_COPIED) $(CURDIR)/$(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 -s -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed 's|^rtl/|$(GRADE_SRC)/rtl/|' $(GRADE_SRC)/$(FILE_LIST) > $(GRADE_SRC)/leu_tile.f
+	@cd $(GRADE_SRC) && find $(GRADE_COPIED) leu_tile.f -type f | sort | xargs md5sum > patched.md5.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_BUILT_CASES)/cases.md5: $(GRADE_SRC)/patched.md5
+	rm -rf $(@D)
+	python3 $(GRADE_SRC)/model/make_cases.py --period-ns $(GRADE_PERIOD_NS) --out $(@D)
+	cd $(@D) && md5sum *.hex > cases.md5
+
+grade-cases: $(GRADE_BUILT_CASES)/cases.md5
+	rm -rf $(GRADE_CASES)
+	mkdir -p $(GRADE_CASES)
+	cp $(GRADE_BUILT_CASES)/*.hex $(GRADE_CASES)/
+
+# Every bench run of the grade's copy at 625 ps on the grade's RTL, and at
+# 680 ps on release 1.2's RTL with cases generated for 680 ps
+BENCH_ENV = SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_OPTIONS="$(SIM_BENCH)" SIM_CHECK="$(SIM_CHECK)"
+
+grade-bench: $(GRADE_DIR)/design.json
+	$(BENCH_ENV) BENCH_RTL=$(GRADE_SRC)/rtl BENCH_TB=$(GRADE_SRC)/tb/leu_tile_tb.sv \
+	  BENCH_DESIGN=$(GRADE_DIR)/design.json BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  BENCH_BUILD=$(GRADE_DIR)/bench tests/run_bench.sh
+
+grade-bench-680: $(GRADE_SRC)/patched.md5
+	rm -rf $(GRADE_DIR)/cases_680
+	python3 $(GRADE_SRC)/model/make_cases.py --period-ns 0.68 --out $(GRADE_DIR)/cases_680
+	python3 grade_1600/design_json.py $(GRADE_SRC) $(GRADE_DIR)/cases_680 0.68 $(FUNC_SDC) \
+	  > $(GRADE_DIR)/design_680.json
+	$(BENCH_ENV) BENCH_RTL=$(ECO_SRC)/rtl BENCH_TB=$(GRADE_SRC)/tb/leu_tile_tb.sv \
+	  BENCH_DESIGN=$(GRADE_DIR)/design_680.json BENCH_PERIOD_NS=0.68 \
+	  BENCH_BUILD=$(GRADE_DIR)/bench_680 tests/run_bench.sh
+
+# ============================================================================
 # Design description and synthesis
 # ============================================================================
 
-$(GRADE_DIR)/design.json: $(ECO_SRC)/patched.md5 grade_1600/design_json.py
+$(GRADE_DIR)/design.json: $(GRADE_SRC)/patched.md5 grade_1600/design_json.py
 	@mkdir -p $(@D)
-	python3 grade_1600/design_json.py $(ECO_DIR)/design.json $(GRADE_PERIOD_NS) $(GRADE_SDC) > $@
+	python3 grade_1600/design_json.py $(GRADE_SRC) $(GRADE_CASES) $(GRADE_PERIOD_NS) $(GRADE_SDC) > $@
 
 grade-synth: $(GRADE_SYNTH)/leu_tile.v
 

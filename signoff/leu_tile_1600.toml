@@ -118,6 +118,22 @@ built     = "build/grade_1600/views/leu_tile.lef"
 committed = "views/grade_1600/leu_tile_*.lib"
 built     = "build/grade_1600/views/leu_tile_*.lib"
 
+# Cases of the grade's bench, generated for 625 ps by make grade-cases
+[[rebuilt]]
+committed = "tests/cases/grade_1600/*.hex"
+built     = "build/grade_1600/cases/*.hex"
+
+# Bad cases of the host timing that the bench must catch
+[[fault]]
+patch = "tests/faults/ack_late.patch"
+build = "make grade-source build/grade_1600/design.json"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/access_edge_late.patch"
+build = "make grade-source build/grade_1600/design.json"
+fails = "bench"
+
 # Outline of release 1.1 (368.064 x 298.350 um)
 [[goal]]
 figure = "die_area_um2"

@@ -13,6 +13,9 @@ if [ -z "${SIM:-}" ] || [ -z "${SIM_TOP:-}" ] || [ -z "${SIM_CHECK:-}" ]; then
 fi
 
 rtl_dir=${BENCH_RTL:-rtl}
+testbench=${BENCH_TB:-tb/leu_tile_tb.sv}
+design=${BENCH_DESIGN:-design.json}
+period_ns=${BENCH_PERIOD_NS:-0.68}
 build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
@@ -26,9 +29,9 @@ list=$build/files.f
   echo views/fakeregfile_128x64.v
   echo "$cell_model"
   grep -v '^\s*\(#\|//\|$\)' rtl/leu_tile.f | sed "s|^rtl/|$rtl_dir/|"
-  echo tb/leu_tile_tb.sv
+  echo "$testbench"
 } > "$list"
-for file in $(cat "$list") design.json; do
+for file in $(cat "$list") "$design"; do
   if [ ! -f "$file" ]; then
     echo "missing $file"
     exit 1
@@ -46,7 +49,7 @@ if [ $? -ne 0 ]; then
 fi
 
 # Runs, in the order of the bench entries
-mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+mapfile -t runs < <(python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
 if [ ${#runs[@]} -eq 0 ]; then
   echo "no bench entries"
   exit 1
@@ -59,11 +62,11 @@ figure_seen=0
 failed=0
 started=$(date +%s.%N)
 for plusargs in "${runs[@]}"; do
-  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$plusargs" | sed 's/ +cases=[^ ]*//; s/^+//; s/ +/,/g')
   log="$build/${name//[=,]/_}.log"
   begin=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 $SIM ${SIM_OPTIONS:-} -f "$list" $SIM_TOP leu_tile_tb $plusargs +period_ns=0.68 \
+  timeout 120 $SIM ${SIM_OPTIONS:-} -f "$list" $SIM_TOP leu_tile_tb $plusargs +period_ns=$period_ns \
     > "$log" 2>&1
   status=$?
   last=$(tail -n 1 "$log")
@@ -94,6 +97,7 @@ for plusargs in "${runs[@]}"; do
   fi
 
   printf '%-22s %6.2f s  %s\n' "$name" "$seconds" "$last"
+  sed -n 's/^checked: /  checked: /p' "$log"
   if [ $verdict != pass ]; then
     failed=$((failed + 1))
   fi
