@@ -2,12 +2,13 @@
 # ============================================================================
 # design_json.py : design description of the 1600 MHz grade
 # ============================================================================
-"""Usage: design_json.py COPY_DIR CASES_DIR PERIOD_NS SDC > DESIGN_JSON
+"""Usage: design_json.py COPY_DIR CASES_DIR PERIOD_NS SDC HCLK_NS > DESIGN_JSON
 
 Writes the design description of the grade's copy (release 1.2's patched
 copy with the grade's bench patches) with its RTL, testbench and model under
 COPY_DIR, every bench run reading its cases from CASES_DIR, the main clock at
-PERIOD_NS and the given function SDC. Paths outside the copy stay as they are.
+PERIOD_NS, the given function SDC, and the bench's hclk at HCLK_NS (the
+cases are generated for it). Paths outside the copy stay as they are.
 """
 import json
 import sys
@@ -20,15 +21,16 @@ def moved(path, copy):
 
 
 def main(argv):
-    if len(argv) != 4:
+    if len(argv) != 5:
         sys.exit(__doc__)
     copy, cases, period, sdc = argv[0].rstrip("/"), argv[1].rstrip("/"), float(argv[2]), argv[3]
+    hclk = float(argv[4])
     design = json.load(open(f"{copy}/design.json"))
     design["files"] = [moved(path, copy) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [moved(path, copy) for path in bench["files"]]
     bench["data"] = [cases]
-    bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+    bench["plusargs"] = [f"{entry} +cases={cases} +hclk_ns={hclk:g}" for entry in bench["plusargs"]]
     design["model"] = moved(design["model"], copy)
     clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
     if len(clocks) != 1:

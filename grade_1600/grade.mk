@@ -25,18 +25,28 @@ GRADE_ENV       := LEU_BUILD=$(GRADE_PNR) LEU_NETLIST=$(GRADE_SYNTH)/leu_tile.v 
 # patches on top, in order. Its cases are generated for the grade's period
 # and kept in tests/cases/grade_1600, which sign-off holds to the generated
 # ones (make grade-cases writes them there).
-.PHONY: grade-source grade-cases grade-bench grade-bench-680
+.PHONY: grade-source grade-cases grade-bench grade-bench-680 FORCE
 
 GRADE_SRC         := $(GRADE_DIR)/src
-GRADE_PATCHES     := grade_1600/bench_period.patch
+GRADE_PATCHES     := grade_1600/bench_period.patch grade_1600/reset_edges.patch
 GRADE_CASES       := tests/cases/grade_1600
 GRADE_BUILT_CASES := $(GRADE_DIR)/cases
 GRADE_COPIED      := rtl tb model tests design.json
 
+# At 625 ps a 10 ns hclk is exactly 16 clk periods and would hold one phase,
+# so the bench's hclk runs 16 ps slow and walks across clk as at 680 ps.
+GRADE_HCLK_NS     := 10.016
+
 grade-source: $(GRADE_SRC)/patched.md5
 
-$(GRADE_SRC)/inputs.md5: $(ECO_SRC)/patched.md5 $(GRADE_PATCHES)
-	$(stamp)
+# The stamp is summed at every call, so that a patch added to the list
+# counts even when its file is older than the stamp.
+$(GRADE_SRC)/inputs.md5: $(ECO_SRC)/patched.md5 $(GRADE_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 $(GRADE_SRC)/patched.md5: $(GRADE_SRC)/inputs.md5
 	rm -rf $(addprefix $(GRADE_SRC)/,$(GRADE_COPIED))
@@ -48,9 +58,9 @@ $(GRADE_SRC)/patched.md5: $(GRADE_SRC)/inputs.md5
 	@cd $(GRADE_SRC) && find $(GRADE_COPIED) leu_tile.f -type f | sort | xargs md5sum > patched.md5.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(GRADE_BUILT_CASES)/cases.md5: $(GRADE_SRC)/patched.md5
+$(GRADE_BUILT_CASES)/cases.md5: $(GRADE_SRC)/patched.md5 grade_1600/grade.mk
 	rm -rf $(@D)
-	python3 $(GRADE_SRC)/model/make_cases.py --period-ns $(GRADE_PERIOD_NS) --out $(@D)
+	python3 $(GRADE_SRC)/model/make_cases.py --period-ns $(GRADE_PERIOD_NS) --hclk-ns $(GRADE_HCLK_NS) --out $(@D)
 	cd $(@D) && md5sum *.hex > cases.md5
 
 grade-cases: $(GRADE_BUILT_CASES)/cases.md5
@@ -70,7 +80,7 @@ grade-bench: $(GRADE_DIR)/design.json
 grade-bench-680: $(GRADE_SRC)/patched.md5
 	rm -rf $(GRADE_DIR)/cases_680
 	python3 $(GRADE_SRC)/model/make_cases.py --period-ns 0.68 --out $(GRADE_DIR)/cases_680
-	python3 grade_1600/design_json.py $(GRADE_SRC) $(GRADE_DIR)/cases_680 0.68 $(FUNC_SDC) \
+	python3 grade_1600/design_json.py $(GRADE_SRC) $(GRADE_DIR)/cases_680 0.68 $(FUNC_SDC) 10 \
 	  > $(GRADE_DIR)/design_680.json
 	$(BENCH_ENV) BENCH_RTL=$(ECO_SRC)/rtl BENCH_TB=$(GRADE_SRC)/tb/leu_tile_tb.sv \
 	  BENCH_DESIGN=$(GRADE_DIR)/design_680.json BENCH_PERIOD_NS=0.68 \
@@ -80,9 +90,10 @@ grade-bench-680: $(GRADE_SRC)/patched.md5
 # Design description and synthesis
 # ============================================================================
 
-$(GRADE_DIR)/design.json: $(GRADE_SRC)/patched.md5 grade_1600/design_json.py
+$(GRADE_DIR)/design.json: $(GRADE_SRC)/patched.md5 grade_1600/design_json.py grade_1600/grade.mk
 	@mkdir -p $(@D)
-	python3 grade_1600/design_json.py $(GRADE_SRC) $(GRADE_CASES) $(GRADE_PERIOD_NS) $(GRADE_SDC) > $@
+	python3 grade_1600/design_json.py $(GRADE_SRC) $(GRADE_CASES) $(GRADE_PERIOD_NS) $(GRADE_SDC) \
+	  $(GRADE_HCLK_NS) > $@
 
 grade-synth: $(GRADE_SYNTH)/leu_tile.v
 

@@ -134,6 +134,11 @@ patch = "tests/faults/access_edge_late.patch"
 build = "make grade-source build/grade_1600/design.json"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/access_phase.patch"
+build = "make grade-source build/grade_1600/design.json"
+fails = "bench"
+
 # Outline of release 1.1 (368.064 x 298.350 um)
 [[goal]]
 figure = "die_area_um2"

@@ -62,7 +62,7 @@ figure_seen=0
 failed=0
 started=$(date +%s.%N)
 for plusargs in "${runs[@]}"; do
-  name=$(echo "$plusargs" | sed 's/ +cases=[^ ]*//; s/^+//; s/ +/,/g')
+  name=$(echo "$plusargs" | sed 's/ +cases=[^ ]*//; s/ +hclk_ns=[^ ]*//; s/^+//; s/ +/,/g')
   log="$build/${name//[=,]/_}.log"
   begin=$(date +%s.%N)
   # shellcheck disable=SC2086
