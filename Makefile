@@ -292,7 +292,7 @@ SIGNOFF_JOBS    := 7
 SIGNOFF_CONFIGS := leu_tile leu_tile_1600 leu_tile_eco1
 
 signoff: $(PNR_DIR)/6_final.gds views $(ECO_PNR)/6_final.gds eco-views \
-         $(GRADE_PNR)/6_final.gds grade-views $(GRADE_DIR)/design.json
+         $(GRADE_PNR)/6_final.gds grade-views $(GRADE_DIR)/design.json $(GRADE_BUILT_CASES)/cases.md5
 	status=0; \
 	for name in $(SIGNOFF_CONFIGS); do rm -f build/signoff_$$name.status; done; \
 	run() { signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) --record > build/signoff_$$1.log 2>&1; \

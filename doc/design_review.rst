@@ -226,9 +226,10 @@ E10   A 32-step program writes bank 0 word 40 in      Low     The edges are give
       ``a + 2`` lands, so the next run traces                 write and access at ``a + 2``, a load beat at   state edges. No run places
       0x1FFF in RTL and model, where the old text             ``a + 1`` or ``a + 2`` dropped, and received    a load beat, an access or a
       gave 0x0FFF. A load beat at ``a + 1`` is taken          words taken from ``b + 3`` (spec 11).           received word at those
-      and lost, a STEPS write at ``a + 2`` is                                                                 edges, since the testbench
-      acknowledged and lost, and a word captured at                                                           and cases are locked for
-      ``b + 2`` is dropped.                                                                                   the 1600 MHz grade.
+      and lost, a STEPS write at ``a + 2`` is                                                                 edges in releases 1.2 and
+      acknowledged and lost, and a word captured at                                                           1.3. The grade's
+      ``b + 2`` is dropped.                                                                                   ``+test=reset`` does from
+                                                                                                              release 1.4 (section 6).
 ====  ==============================================  ======  ==============================================  ============================
 
 5 1600 MHz grade (release 1.3)
@@ -290,4 +291,54 @@ The reader also noted what the documents cannot show: the synchronizers'
 resolution time at 625 ps (no time constant is given for the kit's flops),
 whether the PHY is rated for 625 ps, and whether synthesis with every
 threshold stays under 28% SLVT before the routed check.
+
+
+6 Testbench correction of the 1600 MHz grade (release 1.4)
+==========================================================
+
+The grade runs its bench on a copy with two further patches
+(``grade_1600/bench_period.patch`` and ``grade_1600/reset_edges.patch``).
+The first corrects the bench's clock and derives every host-side span of
+the cases from interface section 9.1. The second adds the runs that E10
+found missing. A reader who got the specification, release 1.2's bench and
+cases, and the first patch looked for a check that the patch weakens, with
+runs of its own on variants of the RTL. Its two findings are below with
+their fixes. A second reading of the fixes and of the second patch is given
+after the table.
+
+====  ==============================================  ======  ==============================================  ============================
+ID    Failing case                                    Sev.    Fix                                             Covered by
+====  ==============================================  ======  ==============================================  ============================
+B1    At exactly 625 ps a 10 ns hclk is 16 clk        High    The bench's hclk comes from ``+hclk_ns``, and   Fault
+      periods, so every hclk edge falls 560 ps after          the grade gives 10.016 ns (16 ps of walk a      ``tests/faults/access_phase
+      a clk edge. The check that the access delay is          cycle, within sign-off's 1% of 10 ns). The      .patch`` fails
+      equal over 24 accesses can no longer fail: a            generator takes the same value for its spans.   ``+test=error_stop``; the
+      design that takes the request at every other            The bench aborts when hclk is a whole number    variant passes every run
+      clk edge passed all 12 runs (it fails at 626            of clk periods within 2 ps.                     without the fix
+      and 680 ps).
+B2    The write deadline was the cycle of the         Med.    The bench judges the deadline at the cycle in   A variant with a third
+      latest acknowledge, but the bench compared it           which ``reg_ack`` is seen                       acknowledge flop (8 hclk
+      after the handshake's last 4 hclk cycles, so a          (``host_ack_cycle``).                           cycles) passes ``stop``,
+      design acknowledging in 5 hclk cycles aborted.                                                          ``order``, ``crossing`` and
+      This rejected designs that meet section 9.1.                                                            ``error_stop``; fault
+                                                                                                              ``ack_late.patch`` (9
+                                                                                                              cycles) fails
+====  ==============================================  ======  ==============================================  ============================
+
+The reader found sound: the clock change (edges at 680 ps unchanged, 16 clk
+edges in every hclk cycle at 625 ps), the committed cases (regenerated bit
+for bit), that no timeline is shorter and no trace, transmit, receive, load,
+sync or read event or read mask is lost, that every write now has a deadline
+no later than the locked one, and that every one of 125 host operations of
+the cases at 625 ps lands in the span that the generator gives it (the
+nearest 70 edges inside). The reader did not run the gate-level runs or
+periods other than 0.625, 0.626 and 0.68 ns.
+
+B2's fix moves the effective bound of the deadline check to section 9.1's
+own: an acknowledge 9 hclk cycles after the fork (one cycle to the falling
+edge that raises ``reg_req`` and 8 to ``reg_ack``). Release 1.2's deadline of
+166 clk cycles, counted after the handshake's end, had held the acknowledge
+to about 7.3 hclk cycles after the fork at 680 ps, which is tighter than
+the specification. The bench's own check of at most 8 hclk cycles from
+``reg_req`` to ``reg_ack``, which is unchanged, binds every access.
 

@@ -259,7 +259,8 @@ grade-clocks: $(GRADE_PNR)/6_final.odb
 	python3 tests/check_clock.py --skew-max 62.5 $(GRADE_DIR)/clocks
 
 # Every own check of the grade, each run even when one before it failed. The
-# grade's LEF must have release 1.1's size, pins and pin shapes.
+# grade's LEF must have release 1.1's size, pins and pin shapes, and the
+# grade's bench must also pass at 680 ps on release 1.2's RTL.
 grade-own-checks: $(GRADE_PNR)/6_final.gds $(GRADE_VIEWS)/leu_tile.lef
 	status=0; \
 	python3 tests/compare_lef.py views/leu_tile.lef $(GRADE_VIEWS)/leu_tile.lef || status=1; \
@@ -271,6 +272,7 @@ grade-own-checks: $(GRADE_PNR)/6_final.gds $(GRADE_VIEWS)/leu_tile.lef
 	$(MAKE) grade-phy-report || status=1; \
 	$(MAKE) grade-reset-x grade-scan-shift grade-equivalence || status=1; \
 	$(MAKE) grade-clocks || status=1; \
+	$(MAKE) grade-bench-680 || status=1; \
 	exit $$status
 
 # ============================================================================
