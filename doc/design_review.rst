@@ -303,8 +303,8 @@ the cases from interface section 9.1. The second adds the runs that E10
 found missing. A reader who got the specification, release 1.2's bench and
 cases, and the first patch looked for a check that the patch weakens, with
 runs of its own on variants of the RTL. Its two findings are below with
-their fixes. A second reading of the fixes and of the second patch is given
-after the table.
+their fixes. A second reader checked the fixes and the second patch and
+found B3 and B4, neither weaker than release 1.2's bench at 680 ps.
 
 ====  ==============================================  ======  ==============================================  ============================
 ID    Failing case                                    Sev.    Fix                                             Covered by
@@ -312,7 +312,7 @@ ID    Failing case                                    Sev.    Fix               
 B1    At exactly 625 ps a 10 ns hclk is 16 clk        High    The bench's hclk comes from ``+hclk_ns``, and   Fault
       periods, so every hclk edge falls 560 ps after          the grade gives 10.016 ns (16 ps of walk a      ``tests/faults/access_phase
       a clk edge. The check that the access delay is          cycle, within sign-off's 1% of 10 ns). The      .patch`` fails
-      equal over 24 accesses can no longer fail: a            generator takes the same value for its spans.   ``+test=error_stop``; the
+      equal over 24 accesses can no longer fail: a            generator takes the same value for its spans.   ``+test=reset``; the
       design that takes the request at every other            The bench aborts when hclk is a whole number    variant passes every run
       clk edge passed all 12 runs (it fails at 626            of clk periods within 2 ps.                     without the fix
       and 680 ps).
@@ -323,6 +323,18 @@ B2    The write deadline was the cycle of the         Med.    The bench judges t
       This rejected designs that meet section 9.1.                                                            ``error_stop``; fault
                                                                                                               ``ack_late.patch`` (9
                                                                                                               cycles) fails
+B3    The deadline of a write that is acknowledged    Low     Open. The generator must refuse a write whose   The bench's check of at
+      after its timeline has ended cannot fail,               deadline is at or past the timeline's last      most 8 hclk cycles to
+      because the bench's timeline cycle stops at             cycle, or the bench must count the cycle on     ``reg_ack``, which holds
+      the last one. One record has this: the STEPS            after the timeline. Not changed in release      for this write as for every
+      write placed at ``a + 2`` in ``reset.hex``              1.4, whose sign-off had started.                access at speed
+      (deadline 176, timeline of 89 cycles).
+B4    Nothing checks that the cases were generated    Low     Open. The generator must write the hclk into    ``make grade-cases`` and
+      for the hclk that the bench runs. With the              a record that the bench compares with           ``design.json`` take both
+      10.016 ns cases and ``+hclk_ns=10.1`` the               ``+hclk_ns``. Not changed in release 1.4.       from one make variable
+      ``reset`` run passed. Cases made for a longer                                                           (``GRADE_HCLK_NS``)
+      hclk than the bench runs would loosen every
+      span.
 ====  ==============================================  ======  ==============================================  ============================
 
 The reader found sound: the clock change (edges at 680 ps unchanged, 16 clk
@@ -341,4 +353,15 @@ edge that raises ``reg_req`` and 8 to ``reg_ack``). Release 1.2's deadline of
 to about 7.3 hclk cycles after the fork at 680 ps, which is tighter than
 the specification. The bench's own check of at most 8 hclk cycles from
 ``reg_req`` to ``reg_ack``, which is unchanged, binds every access.
+
+The second reader found sound: the hclk guard (it aborts at 10 ns and at
+10.001 ns against 625 ps, and with no ``+hclk_ns``), that every write has a
+deadline judged where the bench sees ``reg_ack``, the model's rules of
+section 11 for the new timelines, and that a design that wrote a dropped
+beat, took the ``b + 2`` word or kept the STEPS write would change a
+transmitted word or a register read. It ran only ``+test=reset`` and did
+not check the placement of an access on a design whose access edge
+depends on the phase of hclk (fault ``access_phase`` fails the measurement
+of the access edge there), or received words near edge ``a``, which no
+record places.
 

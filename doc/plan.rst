@@ -959,3 +959,22 @@ floorplan counts 55.3% of the 106,951.6 um2 core on the synthesized
 netlist, placement 56.1% and the final layout 56.6%, against 56.1% and
 56.3% for release 1.1. The figures of the layouts are in records r18 and
 r19.
+
+13.9 Verification at 625 ps
+---------------------------
+
+The grade's testbench is release 1.2's with two patches, which make applies
+to the grade's copy only (``make grade-source``). The first times every clk
+edge from time 0, so the clock runs at exactly 625 ps, and derives every
+host-side span of the cases from interface section 9.1 and the bench's own
+steps around an access. The second adds the reset-edge timelines of review
+E10 to ``+test=reset``. The cases are generated for 625 ps by ``make
+grade-cases`` into ``tests/cases/grade_1600``.
+
+A 10 ns hclk is exactly 16 clk periods at 625 ps and would keep one phase
+against clk, so the bench runs hclk at 10.016 ns (``+hclk_ns``). Its edges
+then walk 16 ps a cycle across clk, and the cases are generated for the
+same hclk. The bench aborts at any pair of periods in which hclk is a whole
+number of clk periods. ``make grade-bench-680`` runs the same bench at
+680 ps on release 1.2's RTL, with cases generated for 680 ps. Record r21
+gives the spans and the runs.

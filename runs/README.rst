@@ -59,6 +59,7 @@ r19     7a3d765     sign-off     +19.1      0            +12.5                0 
 r19     7a3d765     release      +31.9      0            +12.5                0      SIGNOFF PASS, --release
 r20     7a3d765     release      +11.9      0            +10.6                0      grade SIGNOFF FAIL, --release; bench rows
 r20     7a3d765     release      +19.1      0            +12.5                0      ECO SIGNOFF PASS, --release
+r21     c4dcb03     bench 625                                                            grade bench 12 of 12, faults 3 of 3
 ======  ==========  ===========  =========  ===========  =========  ========  =====  =========================================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
