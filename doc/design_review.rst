@@ -304,7 +304,8 @@ found missing. A reader who got the specification, release 1.2's bench and
 cases, and the first patch looked for a check that the patch weakens, with
 runs of its own on variants of the RTL. Its two findings are below with
 their fixes. A second reader checked the fixes and the second patch and
-found B3 and B4, neither weaker than release 1.2's bench at 680 ps.
+found B3 and B4, neither weaker than release 1.2's bench at 680 ps, which
+were then fixed as well.
 
 ====  ==============================================  ======  ==============================================  ============================
 ID    Failing case                                    Sev.    Fix                                             Covered by
@@ -323,17 +324,17 @@ B2    The write deadline was the cycle of the         Med.    The bench judges t
       This rejected designs that meet section 9.1.                                                            ``error_stop``; fault
                                                                                                               ``ack_late.patch`` (9
                                                                                                               cycles) fails
-B3    The deadline of a write that is acknowledged    Low     Open. The generator must refuse a write whose   The bench's check of at
-      after its timeline has ended cannot fail,               deadline is at or past the timeline's last      most 8 hclk cycles to
-      because the bench's timeline cycle stops at             cycle, or the bench must count the cycle on     ``reg_ack``, which holds
-      the last one. One record has this: the STEPS            after the timeline. Not changed in release      for this write as for every
-      write placed at ``a + 2`` in ``reset.hex``              1.4, whose sign-off had started.                access at speed
+B3    The deadline of a write that is acknowledged    Low     The generator refuses a write whose deadline    The generator's error on
+      after its timeline has ended cannot fail,               is at or past the timeline's last cycle, and    the old ``reset`` timeline
+      because the bench's timeline cycle stops at             the timeline of the STEPS write at ``a + 2``    (``write at 49 acknowledged
+      the last one. One record had this: the STEPS            runs to its deadline and 2 cycles more.         by cycle 176, after the
+      write placed at ``a + 2`` in ``reset.hex``                                                              timeline of 89 cycles``)
       (deadline 176, timeline of 89 cycles).
-B4    Nothing checks that the cases were generated    Low     Open. The generator must write the hclk into    ``make grade-cases`` and
-      for the hclk that the bench runs. With the              a record that the bench compares with           ``design.json`` take both
-      10.016 ns cases and ``+hclk_ns=10.1`` the               ``+hclk_ns``. Not changed in release 1.4.       from one make variable
-      ``reset`` run passed. Cases made for a longer                                                           (``GRADE_HCLK_NS``)
-      hclk than the bench runs would loosen every
+B4    Nothing checked that the cases were generated   Low     Every case file begins with a record of the     The ``reset`` run with
+      for the hclk that the bench runs. With the              clk and hclk periods it was generated for, in   ``+hclk_ns=10.1`` and the
+      10.016 ns cases and ``+hclk_ns=10.1`` the               ps, and the bench aborts when its own periods    cases for 680 ps run at
+      ``reset`` run passed. Cases made for a longer           differ.                                         625 ps both abort (``is
+      hclk than the bench runs would loosen every                                                             made for clk at ...``)
       span.
 ====  ==============================================  ======  ==============================================  ============================
 
