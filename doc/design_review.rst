@@ -310,12 +310,12 @@ were then fixed as well.
 ====  ==============================================  ======  ==============================================  ============================
 ID    Failing case                                    Sev.    Fix                                             Covered by
 ====  ==============================================  ======  ==============================================  ============================
-B1    At exactly 625 ps a 10 ns hclk is 16 clk        High    The bench's hclk comes from ``+hclk_ns``, and   Fault
-      periods, so every hclk edge falls 560 ps after          the grade gives 10.016 ns (16 ps of walk a      ``tests/faults/access_phase
-      a clk edge. The check that the access delay is          cycle, within sign-off's 1% of 10 ns). The      .patch`` fails
-      equal over 24 accesses can no longer fail: a            generator takes the same value for its spans.   ``+test=reset``; the
-      design that takes the request at every other            The bench aborts when hclk is a whole number    variant passes every run
-      clk edge passed all 12 runs (it fails at 626            of clk periods within 2 ps.                     without the fix
+B1    At exactly 625 ps a 10 ns hclk is 16 clk        High    The bench's hclk comes from ``+hclk_ns``, and   Fault ``access_phase``
+      periods, so every hclk edge falls 560 ps after          the grade gives 10.016 ns (16 ps of walk a      fails ``+test=reset``; the
+      a clk edge. The check that the access delay is          cycle, within sign-off's 1% of 10 ns). The      variant passed every run
+      equal over 24 accesses can no longer fail: a            generator takes the same value for its spans.   without the fix
+      design that takes the request at every other            The bench aborts when hclk is a whole number
+      clk edge passed all 12 runs (it fails at 626            of clk periods within 2 ps.
       and 680 ps).
 B2    The write deadline was the cycle of the         Med.    The bench judges the deadline at the cycle in   A variant with a third
       latest acknowledge, but the bench compared it           which ``reg_ack`` is seen                       acknowledge flop (8 hclk
@@ -331,10 +331,10 @@ B3    The deadline of a write that is acknowledged    Low     The generator refu
       write placed at ``a + 2`` in ``reset.hex``                                                              timeline of 89 cycles``)
       (deadline 176, timeline of 89 cycles).
 B4    Nothing checked that the cases were generated   Low     Every case file begins with a record of the     The ``reset`` run with
-      for the hclk that the bench runs. With the              clk and hclk periods it was generated for, in   ``+hclk_ns=10.1`` and the
-      10.016 ns cases and ``+hclk_ns=10.1`` the               ps, and the bench aborts when its own periods    cases for 680 ps run at
-      ``reset`` run passed. Cases made for a longer           differ.                                         625 ps both abort (``is
-      hclk than the bench runs would loosen every                                                             made for clk at ...``)
+      for the hclk that the bench runs. With the              clk and hclk periods it was made for, in ps,    ``+hclk_ns=10.1``, and the
+      10.016 ns cases and ``+hclk_ns=10.1`` the               and the bench aborts when its own periods       cases for 680 ps run at
+      ``reset`` run passed. Cases made for a longer           differ.                                         625 ps, both abort
+      hclk than the bench runs would loosen every
       span.
 ====  ==============================================  ======  ==============================================  ============================
 

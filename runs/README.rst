@@ -60,6 +60,8 @@ r19     7a3d765     release      +31.9      0            +12.5                0 
 r20     7a3d765     release      +11.9      0            +10.6                0      grade SIGNOFF FAIL, --release; bench rows
 r20     7a3d765     release      +19.1      0            +12.5                0      ECO SIGNOFF PASS, --release
 r21     c4dcb03     bench 625                                                            grade bench 12 of 12, faults 3 of 3
+r22     60cb162     release      +31.9      0            +12.5                0      SIGNOFF PASS, --release
+r22     60cb162     release      +11.9      0            +10.6                0      grade SIGNOFF PASS, --release
 ======  ==========  ===========  =========  ===========  =========  ========  =====  =========================================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
@@ -76,7 +78,19 @@ changed and the items closed, left open and noticed at the time. The
 current targets and status are in "Dawn-LEU logic evaluation tile"
 (``README.rst``).
 
-2.1 Release 1.3
+2.1 Release 1.4
+---------------
+
+Release 1.4 is to be commit ``60cb162``. It runs the 1600 MHz grade's bench
+on a corrected copy (record r21): the clock at exactly the period given,
+the host-side spans of the cases derived from interface section 9.1, hclk
+at 10.016 ns so that its edges walk across the 625 ps clk, and the
+reset-edge runs of review E10. The release runs of release 1.1's and the
+grade's configurations gave ``SIGNOFF PASS`` (record r22), the grade's
+with 32 checks. The make signoff of the three configurations and the
+release run of the ECO's configuration are still to be made.
+
+2.2 Release 1.3
 ---------------
 
 Release 1.3 is commit ``7a3d765``. It adds the 1600 MHz grade of the tile,
@@ -150,7 +164,7 @@ the grade's flow through detailed routing and its repair, both run in the
 background beside release 1.1's flow. On the landing of commit ``bcf264a``,
 the first with those steps, CI passed in 31 minutes (1,854 s).
 
-2.2 Release 1.2
+2.3 Release 1.2
 ---------------
 
 Release 1.2 is commit ``d492fea``, and the ECO'd tile is signed off.
@@ -197,7 +211,7 @@ The following was noticed and left:
 CI (``make ci``) on the landing of release 1.2 (commit ``b684c84``) passed
 in 35 minutes (2,093 s).
 
-2.3 Release 1.1
+2.4 Release 1.1
 ---------------
 
 Release 1.1 is commit ``f4b4459``, and the tile is signed off. From a clean
@@ -307,7 +321,7 @@ The following was noticed and left:
 - the link band grid joins its M6 straps only to M9 over a macro, so the
   back-to-back banks 1 and 2 keep the direct stacks (plan section 9.1).
 
-2.4 Release 1.0
+2.5 Release 1.0
 ---------------
 
 Release 1.0 is commit ``92934af`` (records r11 and r12). It was not signed
