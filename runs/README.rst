@@ -62,6 +62,10 @@ r20     7a3d765     release      +19.1      0            +12.5                0 
 r21     c4dcb03     bench 625                                                            grade bench 12 of 12, faults 3 of 3
 r22     60cb162     release      +31.9      0            +12.5                0      SIGNOFF PASS, --release
 r22     60cb162     release      +11.9      0            +10.6                0      grade SIGNOFF PASS, --release
+r23     60cb162     sign-off     +31.9      0            +12.5                0      SIGNOFF PASS, release 1.1 rebuilt
+r23     60cb162     sign-off     +11.9      0            +10.6                0      grade SIGNOFF PASS; 301.2 mW at 625 ps
+r23     60cb162     sign-off     +19.1      0            +12.5                0      ECO SIGNOFF PASS, rebuilt
+r23     60cb162     release      +19.1      0            +12.5                0      ECO SIGNOFF PASS, --release
 ======  ==========  ===========  =========  ===========  =========  ========  =====  =========================================
 
 From run r06 on, the overflow column gives the gcell edges whose usage passes
@@ -81,14 +85,16 @@ current targets and status are in "Dawn-LEU logic evaluation tile"
 2.1 Release 1.4
 ---------------
 
-Release 1.4 is to be commit ``60cb162``. It runs the 1600 MHz grade's bench
-on a corrected copy (record r21): the clock at exactly the period given,
-the host-side spans of the cases derived from interface section 9.1, hclk
-at 10.016 ns so that its edges walk across the 625 ps clk, and the
-reset-edge runs of review E10. The release runs of release 1.1's and the
-grade's configurations gave ``SIGNOFF PASS`` (record r22), the grade's
-with 32 checks. The make signoff of the three configurations and the
-release run of the ECO's configuration are still to be made.
+Release 1.4 is commit ``60cb162``, and the 1600 MHz grade is signed off
+with it. It runs the grade's bench on a corrected copy (record r21): the
+clock at exactly the period given, the host-side spans of the cases derived
+from interface section 9.1, hclk at 10.016 ns so that its edges walk across
+the 625 ps clk, and the reset-edge runs of review E10. From a clean
+checkout, ``make signoff`` gave ``SIGNOFF PASS`` for release 1.1, release
+1.2 and the grade, with every own check passing (record r23), and the
+release runs of the three configurations passed (records r22 and r23). The
+databases of releases 1.1 and 1.2 are unchanged, and the grade's is that of
+release 1.3.
 
 2.2 Release 1.3
 ---------------

@@ -24,7 +24,7 @@ leu_tile_1600,exceptions,26
 leu_tile_1600,hold_slack_ns,0.010616
 leu_tile_1600,max_delays_ns,15.625
 leu_tile_1600,period_ns,0.625
-leu_tile_1600,power_mw,300.844
+leu_tile_1600,power_mw,301.159
 leu_tile_1600,setup_slack_ns,0.011889
 leu_tile_1600,synth_cells,46933
 leu_tile_1600,timed_endpoints,42574
