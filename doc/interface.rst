@@ -203,9 +203,9 @@ word takes two beats, low half (bits 63:0) first. A bank word is written
 whole, with every bit enabled.
 
 A reserved target, or a bank number above 3, accepts and discards the packet's
-data beats (one beat a word) and sets the sticky load error bit. Words are
-written in beat order, and all writes of a packet are made within 3 cycles of
-its last beat.
+data beats (one beat a word) and sets the sticky load error bit at the edge
+after its header. Words are written in beat order, and all writes of a packet
+are made within 3 cycles of its last beat.
 
 6 Link
 ======
@@ -235,9 +235,13 @@ returns the old word.
 
 The write address is ``{parity, index}``. The 6-bit receive index counts the
 words received, and after ``W`` words it returns to 0 and the receive parity
-toggles. The index is cleared when ``sync_start`` begins a run (section 7.2),
-so each run's words start at index 0. The receive parity is kept across stop
-and start, and is cleared only by ``rst_n`` and by the link clear command.
+toggles. An index at or past ``W``, as after STEPS is made smaller, counts on
+to 63 and returns to 0 without toggling the parity. The index is cleared when
+``sync_start`` begins a run (section 7.2), so each run's words start at index
+0. The receive parity is kept across stop and start, and is cleared only by
+``rst_n`` and by the link clear command. A word driven after edge ``X`` is
+counted at edge ``X + 2``, so an index clear at ``X + 2`` or later comes after
+it.
 
 Words are received in every state except reset. Words that arrive while the
 main domain is in reset are dropped.
@@ -246,12 +250,14 @@ main domain is in reset are dropped.
 --------------------------------------------
 
 Design cycles are counted from ``rst_n`` or the link clear command, across
-stops and starts, and the design-cycle parity ``p`` is that count mod 2. A run
-begins with the design cycle that follows the last one completed. A step reads
-import word ``{a6 xor p, a5..a0}``, where ``a`` is its bank 4 read address and
-``p`` the parity of its own design cycle. With ``a6 = 1`` a program reads the
-half that holds the previous design cycle's words, and with ``a6 = 0`` the
-half that is being filled with the current design cycle's words.
+stops and starts, and the design-cycle parity ``p`` is that count mod 2. A
+design cycle is counted, in CYCLES and in the parity, at the edge after its
+step ``N-1`` is issued. A run begins with the design cycle that follows the
+last one completed. A step reads import word ``{a6 xor p, a5..a0}``, where
+``a`` is its bank 4 read address and ``p`` the parity of its own design cycle.
+With ``a6 = 1`` a program reads the half that holds the previous design
+cycle's words, and with ``a6 = 0`` the half that is being filled with the
+current design cycle's words.
 
 6.4 Link timing limits
 ----------------------
@@ -269,8 +275,9 @@ While running with ``N >= 24``, a received word whose write arrives after its
 first safe read sets the sticky import window error bit. The tile computes the
 word's age from the step counter ``t`` held in the cycle before the write
 edge, adding ``N`` when the word's parity differs from ``p``. The error is set
-when ``age - last >= 22``. This also catches a word of the design cycle after
-next, which overwrites a half still being read. No check is made while
+when ``age - last >= 22``. A word is judged by its parity, so one that arrives
+about two design cycles late is taken for a word of the current design cycle
+and is not caught. No check is made while
 stopped, armed or draining, or when ``N < 24``, where a word can arrive a
 whole design cycle late and its parity no longer tells its age.
 
@@ -294,11 +301,13 @@ Code    State       Meaning
 7.2 Start, sync and stop
 ------------------------
 
-A start command is taken while stopped, once the load unit is between
-packets with no write pending. Until then it is held pending, and the start
-pending bit reads 1. The state reads armed from the edge at which the start
-is taken, and ``ld_ready`` is low in the cycle before that edge. A start in
-any other state is ignored.
+A start command is taken while stopped, once the load unit is between packets
+with no write pending. Until then it is held pending, and the start pending
+bit reads 1. A pending start is taken 3 edges after the last beat of a packet
+(1 edge after a discarded packet) unless a header is accepted in between, so
+packets sent with no gap hold it off. The state reads armed from the edge at
+which the start is taken, and ``ld_ready`` is low in the cycle before that
+edge. A start in any other state is ignored.
 
 ``sync_start`` is sampled at every edge, and may be high at any number of
 edges in a row. A sync sampled at edge ``E`` is judged by the state held
@@ -312,13 +321,14 @@ cycles. A sync that is not aligned sets the sticky sync error bit and
 changes nothing else. The chip sequencer may pulse ``sync_start`` at every
 boundary or only when it means the tiles to stop.
 
-A stop command while armed returns the sequencer to stopped at once. A stop
-command while running is held pending (stop pending reads 1) and is taken at
-the next aligned sync. Step 0 of a new design cycle is then not issued, the
-state becomes draining at edge ``E + 1``, and stopped at edge ``E + 10``,
-after the last bank write and the last transmit word. Tiles that hold a stop
-request therefore stop at the same boundary. A stop while stopped or draining
-is ignored. While no aligned sync arrives, a pending stop waits.
+A stop command while armed returns the sequencer to stopped at the next edge
+(section 9.2). A stop command while running is held pending (stop pending
+reads 1) and is taken at the next aligned sync. Step 0 of a new design cycle
+is then not issued, the state becomes draining at edge ``E + 1``, and stopped
+at edge ``E + 10``, after the last bank write and the last transmit word.
+Tiles that hold a stop request therefore stop at the same boundary. A stop
+while stopped or draining is ignored. While no aligned sync arrives, a pending
+stop waits.
 
 The link clear command, taken only while stopped, clears the design-cycle
 parity, the receive parity and the receive index. Linked tiles must both be
@@ -340,12 +350,13 @@ clearing them does not withdraw the stop.
 Edges are counted as in section 7.2. An error event at edge ``A`` is the edge
 at which it sets its bit. For a sync sampled at edge ``E`` that is not
 aligned, ``A = E + 1``, and for a received word written at edge ``X + 3``
-(section 6.2), ``A = X + 3``. The stop is pending from edge ``A``, as a
-stop command made at ``A`` would be (section 9.2). An aligned sync sampled at
-``A`` or later takes it, and until then the stop pending bit reads 1 from
-edge ``A + 1``. An aligned sync sampled at edge ``E`` therefore takes every
-stop that is pending before edge ``E + 1`` and none that becomes pending at
-``E + 1``.
+(section 6.2), ``A = X + 3``. The stop is pending from edge ``A``, as a stop
+command made at ``A`` would be (section 9.2). An aligned sync sampled at ``A``
+or later takes it. Unless one sampled at ``A`` has taken it, the stop pending
+bit is set at edge ``A + 1``, one edge after the error bit, so a read made at
+``A + 1`` can show the error bit alone. An aligned sync sampled at edge ``E``
+therefore takes every stop that is pending before edge ``E + 1`` and none that
+becomes pending at ``E + 1``.
 
 Bit 8 is written only while stopped, like bits 7:0, so a run keeps the value
 that it started with. STEPS reads return the value in use in every state.
@@ -410,22 +421,32 @@ Addr     Name        Access  Fields
                              pending, bit 8 sync error, bit 9 import window
                              error, bit 10 load error; writing 1 to bits 10:8
                              clears them
-3        POSITION    R       bits 7:0 step counter, bit 8 design-cycle parity,
-                             bits 21:16 receive index, bit 24 receive parity
-4        CYCLES      R       design cycles completed since the last start
+3        POSITION    R       bits 7:0 step counter, which holds the last step
+                             issued while not running (0 after ``rst_n``);
+                             bit 8 design-cycle parity, bits 21:16 receive
+                             index, bit 24 receive parity
+4        CYCLES      R       design cycles completed since the last start was
+                             taken
 5        IDENT       R       bits 7:0 ``LANES``, bits 15:8 version 2
                              (version 1 in release 1.1)
 =======  ==========  ======  =====================================================
 
 The command bits of CONTROL act in the order start, stop, link clear when
 written together. An access is made in the main domain at one ``clk`` edge
-``T``. A STEPS write and a start command are judged by the state held before
-``T``, so a STEPS write at the edge that takes a pending start is applied to
-that run. A stop command is judged by the state held after ``T``. It is
-pending from ``T``, so an aligned sync sampled at ``T`` or later takes it,
-and the stop pending bit reads 1 from ``T + 1``. A stop made at the edge at
-which the state becomes draining is ignored. Host accesses and load or run traffic never meet on a
-resource, since register writes change only the sequencer's own registers.
+``T``. A read made at ``T`` returns the values held before ``T``. A start
+made at ``T`` is taken at ``T + 1`` at the earliest. A stop or link clear made
+at ``T`` acts at ``T + 1``. A STEPS write and a start command are judged by
+the state held before ``T``, so a STEPS write at the edge that takes a
+pending start is applied to that run. A stop command is judged by the state
+held after ``T``. While armed, or when a pending start is taken at ``T + 1``,
+the stop returns the sequencer to stopped at ``T + 1``, and a sync sampled at
+``T`` issues no step. While running the stop is pending from ``T``, so an
+aligned sync sampled at ``T`` or later takes it, and the stop pending bit is
+set at ``T + 1``. A stop made at the edge at which the state becomes draining
+is ignored. The link clear acts if the sequencer is stopped both before and
+after ``T + 1``, or is returned to stopped at ``T + 1`` by a stop. Host
+accesses and load or run traffic never meet on a resource, since register
+writes change only the sequencer's own registers.
 
 10 Ordering rules
 =================
@@ -442,7 +463,8 @@ Receive write and step read of one      The read returns the old word
 import word, same edge
 Load beat against a run                 Cannot occur: ``ld_ready`` is low
                                         unless stopped
-Start written during a packet           Held pending until the packet ends
+Start written during a packet           Held pending until the load unit is
+                                        idle (section 7.2)
 Stop followed at once by a load         Load waits for stopped, after the
                                         last write-back
 Sync in each state                      Section 7.2
@@ -497,13 +519,15 @@ Event                                        Assertion                    Releas
 ===========================================  ===========================  ===========================================
 ``ld_ready``, ``trace_valid``, ``tx_valid``  low after edge ``a + 2``     ``ld_ready`` high after edge ``b + 2``
 Control registers                            reset at edge ``a + 3``      act from edge ``b + 3``
-Last SRAM write (write-back, load)           at edge ``a + 2``
+Last SRAM write (write-back, load, receive)  at edge ``a + 2``
 Register access in the main domain           last made at edge ``a + 2``  next made at edge ``b + 3`` at the earliest
 ``sync_start`` and received words                                         taken from edge ``b + 3``
 ===========================================  ===========================  ===========================================
 
 A load beat accepted at edge ``a + 1`` or ``a + 2`` is dropped, as the load
-unit is reset before it writes the beat. A step whose write-back falls at
+unit is reset before it writes the beat. A packet in progress is abandoned,
+so the first beat after the reset is a header, and a lane word whose second
+beat is dropped is not written. A step whose write-back falls at
 edge ``a + 2`` is written, and later ones are not. A received word captured
 before edge ``b + 3`` is dropped. A register access made at edge ``a + 2`` is
 acknowledged, and its effect on a register that the reset clears is lost.
@@ -526,7 +550,9 @@ Reset       Minimum length    Effect of this reset alone
                               included, are kept.
 ==========  ================  ======================================================
 
-Both clocks must run during a reset. Either reset may be applied alone or
+Both clocks must run during a reset. Outside a reset, ``hclk`` may stop while
+no access is in progress, and ``clk`` while the sequencer is stopped. A
+waiting access is made once ``clk`` runs. Either reset may be applied alone or
 with the other, at any time, and transfers may begin in the first cycle after
 it ends. With both resets the effects of both apply. An access in progress
 is then made at most once and is not acknowledged, and a host that keeps
