@@ -273,8 +273,9 @@ G4    The link limits count cycles. A link of         Med.    Plan 13 gives the 
       5.44 ns, legal at 680 ps, is 9 cycles at                within 5.0 ns, start skew within 1.25 ns),      12 (a chip requirement, not
       625 ps. With the partner 2 cycles late, the             and the integration notes make them a           testable in the tile)
       word for step ``last + 20`` is written after            requirement on the chip.
-      its read and the import window error is set,
-      which stops a run with stop on error set.
+      its read and, for ``N`` >= 24, the import
+      window error is set, which stops a run with
+      stop on error set.
 G5    The receive share charged the PHY pin's skew    Low     The skew is defined as a cost, launch less      ``flow/phy_report.tcl``
       as if the pin led its receive registers, and            capture, and the receive figure is the pin
       the rows did not add to their totals.                   after the receive register's clock. The totals

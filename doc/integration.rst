@@ -439,8 +439,9 @@ Import window error       STATUS bit 9, sticky, set while running with          
                           ``N`` >= 24 when a word arrives with                    9.2 Registers
                           ``age - last`` >= 22, cleared by writing 1
 Stop before arm           Both tiles stopped before either is armed               7.2 Start, sync and stop
-Common stop               A stop written to both tiles is taken at the next       7.2 Start, sync and stop
-                          aligned ``sync_start``, so both stop at one boundary
+Common stop               A stop written to both running tiles is taken at the    7.2 Start, sync and stop
+                          next aligned ``sync_start``, so both stop at one
+                          boundary
 Reset of one tile         The host stops both tiles and clears both links         7.2 Start, sync and stop
                           (CONTROL bit 2) before the next start
 ========================  ======================================================  ==================================
@@ -589,9 +590,9 @@ port
 
 The link limits of "Dawn-LEU tile: ports, registers, timing", section 6.4,
 count cycles. A link built for 680 ps may take up to 5.44 ns, which is 9
-cycles at 625 ps, and its words then arrive after their first safe read and
-set the import window error. A chip that runs the grade must keep the link
-within 5.0 ns and the start skew within 1.25 ns.
+cycles at 625 ps, and its words then arrive after their first safe read and,
+while running with ``N`` >= 24, set the import window error. A chip that runs
+the grade must keep the link within 5.0 ns and the start skew within 1.25 ns.
 
 12.2 Timing models
 ------------------

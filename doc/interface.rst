@@ -271,15 +271,15 @@ whose highest step is ``last`` is safe to read from step
 design cycle). For ``N = 256`` every word of the previous design cycle may be
 read from step 19 on.
 
-While running with ``N >= 24``, a received word whose write arrives after its
-first safe read sets the sticky import window error bit. The tile computes the
-word's age from the step counter ``t`` held in the cycle before the write
-edge, adding ``N`` when the word's parity differs from ``p``. The error is set
-when ``age - last >= 22``. A word is judged by its parity, so one that arrives
-about two design cycles late is taken for a word of the current design cycle
-and is not caught. No check is made while
-stopped, armed or draining, or when ``N < 24``, where a word can arrive a
-whole design cycle late and its parity no longer tells its age.
+While running with ``N >= 24``, the tile checks each received word for a
+write after its first safe read, and sets the sticky import window error bit
+by the rule below. The tile computes the word's age from the step counter
+``t`` held in the cycle before the write edge, adding ``N`` when the word's
+parity differs from ``p``. The error is set when ``age - last >= 22``. A word
+is judged by its parity, so one that arrives about two design cycles late is
+taken for a word of the current design cycle and is not caught. No check is
+made while stopped, armed or draining, or when ``N < 24``, where a word can
+arrive a whole design cycle late and its parity no longer tells its age.
 
 7 Sequencer
 ===========
@@ -306,14 +306,17 @@ with no write pending. Until then it is held pending, and the start pending
 bit reads 1. A pending start is taken 3 edges after the last beat of a packet
 (1 edge after a discarded packet) unless a header is accepted in between, so
 packets sent with no gap hold it off. The state reads armed from the edge at
-which the start is taken, and ``ld_ready`` is low in the cycle before that
-edge. A start in any other state is ignored.
+which the start is taken, unless a stop made at the edge before returns the
+sequencer to stopped at that edge (section 9.2). ``ld_ready`` is low in the
+cycle before the edge at which the start is taken. A start in any other state
+is ignored.
 
 ``sync_start`` is sampled at every edge, and may be high at any number of
 edges in a row. A sync sampled at edge ``E`` is judged by the state held
 between ``E`` and ``E + 1``. When that state is armed, step 0 is issued at
-edge ``E + 1``, the state becomes running and the receive index is cleared.
-A sync while stopped or draining is ignored.
+edge ``E + 1``, the state becomes running and the receive index is cleared,
+unless a stop made at ``E`` returns the sequencer to stopped at ``E + 1``
+(section 9.2). A sync while stopped or draining is ignored.
 
 While running, a sync sampled at edge ``E`` is aligned when step ``N-1`` is
 issued at edge ``E``, that is when it marks the boundary between two design
@@ -327,8 +330,8 @@ reads 1) and is taken at the next aligned sync. Step 0 of a new design cycle
 is then not issued, the state becomes draining at edge ``E + 1``, and stopped
 at edge ``E + 10``, after the last bank write and the last transmit word.
 Tiles that hold a stop request therefore stop at the same boundary. A stop
-while stopped or draining is ignored. While no aligned sync arrives, a pending
-stop waits.
+while draining, or while stopped with no pending start taken at the next edge,
+is ignored. While no aligned sync arrives, a pending stop waits.
 
 The link clear command, taken only while stopped, clears the design-cycle
 parity, the receive parity and the receive index. Linked tiles must both be

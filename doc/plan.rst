@@ -778,10 +778,10 @@ The 39.8% of 625 ps is 248.75 ps, and the constraint rounds it up to 249 ps.
 The link limits of the specification (section 6.4) count cycles, so they
 shrink in time with the period. A link whose delay was 8 cycles at 680 ps
 (up to 5.44 ns) may take 9 cycles at 625 ps, and its words then arrive
-after their first safe read and set the import window error. A chip that
-runs the grade must keep ``D`` within 5.0 ns and the start skew within
-1.25 ns, or schedule its programs for a longer link, which the tile cannot
-change.
+after their first safe read and, while running with ``N >= 24``, set the
+import window error. A chip that runs the grade must keep ``D`` within 5.0 ns
+and the start skew within 1.25 ns, or schedule its programs for a longer
+link, which the tile cannot change.
 ``hclk``, scan shift, the 4 ns register port, hold at FF with 8 ps
 uncertainty, the 28% SLVT ceiling, the 2% drop and throughput are as for
 release 1.1.
